@@ -67,3 +67,7 @@ max = 2.2
 [[goal]]
 figure = "bench_header_latency_cycles"
 max = 32
+
+[[goal]]
+figure = "die_area_um2"
+max = 35300
