@@ -539,6 +539,19 @@ After ``rst_core_n`` is released, capture takes beats again at the latest
 reset is in effect, and a result can be offered from the first cycle after
 it ends.
 
+Memory clocking
+---------------
+
+The memories are clocked only when they are accessed, which sets the power
+that the chip sees at the supply pins. A header FIFO macro's write clock
+pulses once for each header written (one ``clk_mac`` cycle per frame that
+finds room) and its read clock once for each header read by the core side
+(one ``clk_core`` cycle per frame with a header). A lane's graph macro is
+clocked once for each parse state read and once for each configuration
+read or write of a graph word. No memory is clocked while the block is
+idle. While ``scan_en`` is high every memory clock runs freely, and the
+memory contents are then undefined.
+
 Throughput and latency
 ----------------------
 

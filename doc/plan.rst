@@ -108,6 +108,45 @@ pointers with a registered Gray copy that crosses through a two-stage
 synchronized write pointer with no further register, which keeps the
 latency budget below.
 
+Macro clocking
+--------------
+
+The kit's Liberty charges 1.345 pJ on every edge of a macro clock pin,
+whether the macro is accessed or not. Clocked every cycle, the eleven macros
+took 63.9 of the block's 88.1 mW on the line-rate workload (run 09), and the
+FIFO macros set the static drop. Every macro clock pin therefore sits behind
+its own clock gate in the memory wrapper, and the gate is open only in a
+cycle that accesses that macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Clock
+     - Open in a cycle with
+     - Enable
+   * - FIFO macro ``wclk``
+     - ``clk_mac``
+     - a header write
+     - ``fifo_write`` (one cycle per frame, on beat 1)
+   * - FIFO macro ``rclk``
+     - ``clk_core``
+     - a header read
+     - ``header_read``
+   * - lane macro ``clk``
+     - ``clk_core``
+     - a graph read or a configuration access
+     - the macro's chip enable
+
+Each enable is the macro's own enable pin, formed from flops of the macro's
+clock through a few gates. The enables are exact, because the Liberty
+charges every open edge like an access. A FIFO macro thus sees one write
+edge and one read edge per header, and a lane macro one edge per state
+visited. Read data is valid only until the next edge of the gated clock,
+and the project's macro models drive X on an edge with the enables low, as
+the kit's register-file model does. In shift mode ``scan_en`` opens every
+gate.
+
 Dispatch
 --------
 
@@ -341,10 +380,14 @@ then balances them with delay buffers. The tree uses LVT BUFx4 to BUFx8,
 a BUFx12 root and clusters of at most 16 registers within 30 um, and its
 wires are estimated on M5, where the trunks run.
 
-The macros' clock pins are taken off before the tree is built, because the
-builder would give them a tree of their own and clock them ahead of the
-flops they talk to. Afterwards each pin gets a BUFx12 beside it, on the
-branch above the nearest register leaf of its clock.
+The macros' clock gates are taken off their clock nets before the tree is
+built, because the builder would give the macros a tree of their own and
+clock them ahead of the flops they talk to. Afterwards each gate is placed
+beside its macro pin and driven by the branch above the nearest register
+leaf of its clock, so the macro pin is one stage below that branch, like the
+flops of the leaf. The gate is an ICGx8DC, since an ICGx1 would drive the
+25 fF pin with about 385 ps of slew at SS against the macros' limit of
+227 ps.
 
 At the slow corner the register clock pins of ``clk_core`` see 365 to
 432 ps of latency and those of ``clk_mac`` 365 to 418 ps, gated and free

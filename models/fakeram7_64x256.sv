@@ -10,13 +10,17 @@ module fakeram7_64x256 (
 
   logic [255:0] memory [64];
 
-  // A write replaces the whole word and leaves the read port holding.
+  // A write replaces the whole word and leaves the read port holding. An
+  // edge without the chip enable leaves the output unknown.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
     if (ce_in && !we_in) begin
       rd_out <= memory[addr_in];
+    end
+    if (!ce_in) begin
+      rd_out <= 'x;
     end
   end
 

@@ -20,9 +20,13 @@ module fakeregfile_64x64 (
   end
 
   // READ
+  // An edge without the read enable leaves the output unknown, as in the
+  // kit's own model, so no consumer can rely on data held across it.
   always_ff @(posedge rclk) begin
     if (ren_in)
       rdata_out <= memory[raddr_in];
+    else
+      rdata_out <= 'x;
   end
 
 endmodule

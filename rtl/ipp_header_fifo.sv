@@ -2,6 +2,8 @@
 module ipp_header_fifo
   import ipp_pkg::*;
 (
+  input  logic scan_en,
+
   input  logic write_clk,
   input  logic write_rst,
   input  logic write_enable,
@@ -72,6 +74,7 @@ module ipp_header_fifo
   // STORAGE
   for (genvar slice = 0; slice < 8; slice++) begin : g_slice
     ipp_regfile_2clk u_regfile (
+      .test_enable(scan_en),
       .write_clk(write_clk),
       .write_enable(write_enable),
       .write_address(write_binary[5:0]),

@@ -48,6 +48,7 @@ module ipp_ingress (
   );
 
   ipp_header_fifo u_header_fifo (
+    .scan_en(scan_en),
     .write_clk(clk_mac),
     .write_rst(mac_side_rst),
     .write_enable(fifo_write),

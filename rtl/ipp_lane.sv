@@ -98,6 +98,7 @@ module ipp_lane
   // GRAPH MACRO
   ipp_sram_graph u_graph (
     .clk(clk),
+    .test_enable(scan_en),
     .chip_enable(macro_enable),
     .write_enable(macro_write),
     .address(macro_address),
