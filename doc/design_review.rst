@@ -84,6 +84,37 @@ plusargs (``tb/hosho_ipp_tb.sv``).
      - The lane count stays at 3 and the planned instance count is
        corrected.
      - first-synthesis record in ``runs/``
+   * - DR11
+     - An ICGx1 drives a 25 fF macro clock pin with about 385 ps of slew
+       at SS. If a gate replaces the free-running leaf buffer, the macro
+       clock arrives about 80 ps late at FF and the macros' 50 ps hold
+       fails on about 1,400 input pins. The clock tree stage would also
+       rehang the macro pins and cut the gates out.
+     - high
+     - Each macro gate is an ICGx8DC placed at its pin. The tree stage
+       takes the gate, not the pin, off its clock net and hangs it on the
+       branch above the nearest register leaf, as the leaf buffer was.
+     - sign-off clock slew at every macro clock pin at SS and hold at FF
+       on the macro data pins, and the flow's macro pin report after the
+       tree, global route and extraction (run 10)
+   * - DR12
+     - A ``wclk`` enable taken from the pin flop's valid bit opens on both
+       beats of a frame, so a FIFO macro counts 3.76 instead of 2.96 mW,
+       and the drop estimate rises from about 2.4% to about 2.9%. Gating
+       alone lands at the limit with no margin.
+     - high
+     - ``wclk`` opens with the header write alone (``fifo_write``, one
+       cycle per frame), and the FIFO macros get a macro grid of their own.
+     - macro clock edges per frame printed by ``test=workload``, and the
+       sign-off drop (run 10)
+   * - DR13
+     - The project's macro models held read data on an edge with the
+       enables low, where the kit's register-file model drives X, so a
+       consumer that keeps a header in the macro output across a stall
+       would pass the bench.
+     - medium
+     - Both macro models drive X on such an edge.
+     - the whole bench with the X-driving models
    * - R1
      - A chain of three IPv6 headers takes the base 14, 54, 94, 134, and a
        7-bit base wraps to 6, so the walk keys on the source MAC address.

@@ -30,7 +30,7 @@ SCAN_ODB ?= $(BUILD)/3_2_stitch.odb
 SCAN_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_, \
 	AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
 	SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
-SCAN_MODELS := tests/xcheck/ICGx1_ASAP7_75t_R.v $(MACRO_MODELS)
+SCAN_MODELS := tests/xcheck/ICGx1_ASAP7_75t_R.v tests/scan/ICGx8DC_ASAP7_75t_L.v $(MACRO_MODELS)
 
 scan-sim: $(SCAN_DIR)/scan.pass
 

@@ -4,7 +4,7 @@ PNR_COMMON := $(PNR_SCRIPTS)/load.tcl $(PNR_SCRIPTS)/settings.tcl
 OPENROAD ?= openroad
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 PNR_RUN = FLOW_HOME=$(FLOW_HOME) PNR_BUILD=$(BUILD) PNR_SDC=$(PNR_SDC) \
-	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp $(OPENROAD) -exit -no_splash -threads 6
+	PNR_DONT_USE='$(DONT_USE)' QT_QPA_PLATFORM=offscreen TMPDIR=/tmp $(OPENROAD) -exit -no_splash -threads 6
 
 # STAGES
 # Each stage reads the database of the one before and is redone only when
@@ -16,7 +16,7 @@ STAMP_FILES_3_1_gpl = $(PNR_SCRIPTS)/global_place.tcl $(PNR_COMMON) $(BUILD)/2_3
 STAMP_FILES_3_2_stitch = $(PNR_SCRIPTS)/scan_stitch.tcl $(PNR_COMMON) $(BUILD)/3_1_gpl.odb $(PNR_SDC)
 STAMP_FILES_3_3_place = $(PNR_SCRIPTS)/place.tcl $(PNR_COMMON) $(BUILD)/3_2_stitch.odb $(PNR_SDC)
 PNR_STAGES := 2_1_floorplan 2_2_scan 2_3_pdn 3_1_gpl 3_2_stitch 3_3_place
-$(foreach stage,$(PNR_STAGES),$(eval STAMP_TEXT_$(stage) = $(OPENROAD_VERSION) $(FLOW_HOME)))
+$(foreach stage,$(PNR_STAGES),$(eval STAMP_TEXT_$(stage) = $(OPENROAD_VERSION) $(FLOW_HOME) $(DONT_USE)))
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.sha256
 	$(PNR_RUN) -log $(BUILD)/2_1_floorplan.log $(PNR_SCRIPTS)/floorplan.tcl

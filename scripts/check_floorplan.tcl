@@ -44,9 +44,8 @@ set placed_odb $::env(CHECK_ODB)
 
 # SETTINGS
 item "flow settings" {
-  foreach {name value} [list utilization $target_utilization aspect_ratio $target_aspect \
-      signal_layer_max $target_top_layer held_layer M7 held_track_every $target_held_every \
-      scan_chains $target_chains slvt_share_max $target_slvt_share] {
+  foreach {name value} [list signal_layer_max $target_top_layer held_layer M7 \
+      held_track_every $target_held_every scan_chains $target_chains slvt_share_max $target_slvt_share] {
     if {[set $name] != $value} {
       error "$name is [set $name], the target is $value"
     }
@@ -54,8 +53,13 @@ item "flow settings" {
   if {$pin_channel_min < $target_channel || $lane_pitch_min < $target_lane_pitch} {
     error "channel $pin_channel_min um or lane pitch $lane_pitch_min um under target"
   }
-  format "utilization %.2f, aspect %.1f, signals up to %s, one M7 track in %d held" \
-    $utilization $aspect_ratio $signal_layer_max $held_track_every
+  lassign $core_size core_width core_height
+  set aspect_ratio [expr {$core_width / $core_height}]
+  if {abs($aspect_ratio - $target_aspect) > $aspect_margin} {
+    error [format "core %.2f x %.2f um is %.3f:1" $core_width $core_height $aspect_ratio]
+  }
+  format "core %.2f x %.2f um (%.3f:1), signals up to %s, one M7 track in %d held" \
+    $core_width $core_height $aspect_ratio $signal_layer_max $held_track_every
 }
 
 # UTILIZATION AT FLOORPLAN
@@ -553,6 +557,63 @@ item "scan chains" {
   format "%d chains of %d to %d flops, chains 0 to %d on clk_mac, all %d flops stitched" \
     $target_chains [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths] \
     [expr {$scan_mac_chains - 1}] $flops
+}
+
+# ECO ROOM
+# Free area, fill included, in the 5 um bins that hold cells of each ECO
+# region, counted in cells of the design's mean size.
+set target_eco_cells 150
+set bin [dbu_of 5.0]
+item "ECO room" {
+  set used [dict create]
+  set logic_area 0.0
+  set logic_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![$master isBlock] && ![string match TAPCELL* $name]} {
+      set logic_area [expr {$logic_area + [um [$box getDX]] * [um [$box getDY]]}]
+      incr logic_cells
+    }
+    for {set x [expr {[$box xMin] / $bin}]} {$x * $bin < [$box xMax]} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y * $bin < [$box yMax]} {incr y} {
+        set width [expr {min([$box xMax], ($x + 1) * $bin) - max([$box xMin], $x * $bin)}]
+        set height [expr {min([$box yMax], ($y + 1) * $bin) - max([$box yMin], $y * $bin)}]
+        dict set used $x,$y [expr {([dict exists $used $x,$y] ? [dict get $used $x,$y] : 0.0) + [um $width] * [um $height]}]
+      }
+    }
+  }
+  set mean_area [expr {$logic_area / $logic_cells}]
+  set results {}
+  foreach pattern $eco_patterns {
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        lassign [$inst getLocation] x y
+        dict set bins [expr {$x / $bin}],[expr {$y / $bin}] 1
+      }
+    }
+    if {[dict size $bins] == 0} {
+      error "no cell matches $pattern"
+    }
+    set free 0.0
+    foreach key [dict keys $bins] {
+      lassign [split $key ,] x y
+      set width [expr {min([$core xMax], ($x + 1) * $bin) - max([$core xMin], $x * $bin)}]
+      set height [expr {min([$core yMax], ($y + 1) * $bin) - max([$core yMin], $y * $bin)}]
+      set free [expr {$free + [um $width] * [um $height] - ([dict exists $used $key] ? [dict get $used $key] : 0.0)}]
+    }
+    set room [expr {int($free / $mean_area)}]
+    lappend results [format "%s %.0f um2 (%d cells)" $pattern $free $room]
+    if {$room < $target_eco_cells} {
+      error "[lindex $results end], under $target_eco_cells cells"
+    }
+  }
+  format "mean cell %.3f um2; %s" $mean_area [join $results "; "]
 }
 
 puts "check_floorplan: $failures failed"

@@ -9,32 +9,49 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 # run on M5 at 19. The stock value inflates insertion delay and buffer count.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The tree builder would put every macro on a tree of its own and clock it
-# well ahead of the flops that talk to it. The pins are taken off their
-# clock nets here and hung on the register tree once it is built.
-set macro_clocks {}
+# MACRO CLOCK GATES
+# Every macro clock pin has a clock gate of its own. The tree builder would
+# put the macros on a tree of their own and clock them well ahead of the
+# flops that talk to them, so each gate is taken off its clock net here and
+# hung on the register tree once it is built. An ICGx1 would drive the
+# 25 fF pin with about 385 ps of slew at SS, hence the strongest gate.
+set macro_gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_$primary_vt]
+set macro_gates {}
 foreach inst [concat [find_insts $ram_master] [find_insts $regfile_master]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} {
       continue
     }
-    if {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
-      lappend macro_clocks [list $iterm [$net getName]]
-      $iterm disconnect
+    if {![get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_clock]} {
+      continue
     }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+    }
+    if {[llength [$net getITerms]] != 2} {
+      error "clock gate [[$driver getInst] getName] drives more than its macro pin"
+    }
+    set gate [$driver getInst]
+    set clock_iterm [$gate findITerm CLK]
+    lappend macro_gates [list $gate $iterm [[$clock_iterm getNet] getName]]
+    $gate swapMaster $macro_gate_master
+    $clock_iterm disconnect
   }
 }
-if {[llength $macro_clocks] == 0} {
+if {[llength $macro_gates] == 0} {
   error "no macro clock pin found"
 }
-puts "[llength $macro_clocks] macro clock pins taken off their nets"
+puts "[llength $macro_gates] macro clock gates taken off their clock nets"
 
 # Clock nets of the clock gates, in case the tree builder drops one
 set gate_clocks {}
 foreach gate [find_insts ICG*] {
-  dict set gate_clocks [$gate getName] [[[$gate findITerm CLK] getNet] getName]
+  set net [[$gate findITerm CLK] getNet]
+  if {$net ne "NULL"} {
+    dict set gate_clocks [$gate getName] [$net getName]
+  }
 }
 
 # TREE
@@ -96,16 +113,13 @@ proc distance_to_net {net x y} {
   return $nearest
 }
 
-# MACROS ON THE REGISTER TREE
-# Each macro clock pin gets a leaf buffer of its own at the pin, driven by
-# the same branch as the nearest flop leaf of its clock. The macro is then
-# clocked with the flops around it, and no flop leaf carries the long wire
-# to a macro pin.
-# A macro clock pin loads 25 fF, thirty flops' worth, hence the BUFx12.
-set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_vt]
+# MACRO GATES ON THE REGISTER TREE
+# Each macro clock gate stands at its pin and is driven by the same branch
+# as the nearest flop leaf of its clock. The macro is then clocked with the
+# flops around it, and no flop leaf carries the long wire to a macro pin.
 set index 0
-foreach entry $macro_clocks {
-  lassign $entry iterm root_name
+foreach entry $macro_gates {
+  lassign $entry gate iterm root_name
   set leaves [leaf_nets [$block findNet $root_name]]
   if {[llength $leaves] == 0} {
     error "$root_name has no flop leaf for [[$iterm getInst] getName]"
@@ -130,27 +144,22 @@ foreach entry $macro_clocks {
   if {$branch eq "NULL"} {
     error "leaf [$leaf getName] has no buffer above it"
   }
+  [$gate findITerm CLK] connect $branch
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
 
-  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$index]
-  set net [odb::dbNet_create $block macro_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $branch
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-
-  # The buffer goes beside the pin, just past the macro's halo, and is
+  # The gate goes beside the pin, just past the macro's halo, and is
   # legalized with the rest.
   set macro_box [[$iterm getInst] getBBox]
   if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-    set buffer_x [expr {[$macro_box xMin] - [dbu $macro_halo] - [$macro_buffer_master getWidth]}]
+    set gate_x [expr {[$macro_box xMin] - [dbu $macro_halo] - [$macro_gate_master getWidth]}]
   } else {
-    set buffer_x [expr {[$macro_box xMax] + [dbu $macro_halo]}]
+    set gate_x [expr {[$macro_box xMax] + [dbu $macro_halo]}]
   }
   set core [$block getCoreArea]
-  set buffer_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$macro_buffer_master getHeight])}]
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on %s, beside %s at %.1f um" [[$iterm getInst] getName] \
+  set gate_y [expr {min(max($y, [$core yMin]), [$core yMax] - [$macro_gate_master getHeight])}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  puts [format "%s for %s/%s on %s, beside %s at %.1f um" [$gate getName] [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$branch getName] [$leaf getName] [um $leaf_distance]]
   incr index
 }

@@ -60,19 +60,17 @@ dict for {kind found} $worst {
   puts [format "worst %s clock slew %.1f ps at %s" $kind {*}$found]
 }
 
-foreach buffer [find_insts BUFx12*] {
-  if {![string match macro_clock_buffer_* [$buffer getName]]} {
-    continue
-  }
-  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+foreach gate [find_insts ICGx8DC*] {
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
     if {[$iterm isInputSignal]} {
-      lassign [$buffer getLocation] x y
+      lassign [$gate getLocation] x y
       set box [$iterm getBBox]
       set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-      puts [format "%s is %.1f um from %s/%s" [$buffer getName] [um $distance] \
+      puts [format "%s is %.1f um from %s/%s" [$gate getName] [um $distance] \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
     }
   }
 }
+report_macro_pins
 
 write_stage 4_cts

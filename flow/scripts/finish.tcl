@@ -146,6 +146,7 @@ report_checks -path_delay max -scenes ss -fields {slew capacitance fanout}
 report_checks -path_delay min -scenes ff -fields {slew capacitance fanout}
 report_clock_latency -include_internal_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_macro_pins
 report_power -scene ss
 report_design_area
 

@@ -5,6 +5,7 @@ read_corners
 read_verilog $build/1_synth.v
 link_design $design
 set block [ord::get_db_block]
+set_dont_use $::env(PNR_DONT_USE)
 
 # TIE CELLS
 # Each load gets its own tie cell. The new cells are placed next to loads
@@ -28,17 +29,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} {
     break
   }
 }
-set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+
+# The outline is frozen at the size that the first synthesis gave for 46%
+# utilization, so later netlists only change the utilization printed here.
+lassign $core_size core_width core_height
 
 # The south margin grows by whole rows until the north core edge, and with
 # it every lane macro flush against that edge, has its M4 pins on tracks.

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
 load_stage $build/2_3_pdn.odb
+set_dont_use $::env(PNR_DONT_USE)
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 set_global_routing_layer_adjustment $signal_layer_min-$signal_layer_max $layer_adjustment
 pad_eco_cells

@@ -168,3 +168,44 @@ proc write_stage {name} {
   global build
   write_db $build/$name.odb
 }
+
+# Hold at the macros' data pins at FF and the worst slew at their clock pins
+proc report_macro_pins {} {
+  global ram_master regfile_master
+  set data_pins {}
+  set clock_pins {}
+  foreach inst [concat [find_insts $ram_master] [find_insts $regfile_master]] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin is_clock]} {
+        lappend clock_pins $pin
+      } else {
+        lappend data_pins $pin
+      }
+    }
+  }
+  set paths [find_timing_paths -to $data_pins -path_delay min -scenes ff \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set slacks {}
+  foreach path $paths {
+    lappend slacks [get_property $path slack]
+  }
+  set slacks [lsort -real $slacks]
+  set tight 0
+  foreach slack $slacks {
+    if {$slack < 10.0} {
+      incr tight
+    }
+  }
+  puts [format "macro data pins: %d timed, worst hold at ff %.1f ps, %d under 10 ps" \
+    [llength $slacks] [lindex $slacks 0] $tight]
+  set worst_slew 0.0
+  foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    set worst_slew [expr {max($worst_slew, $slew)}]
+  }
+  puts [format "macro clock pins: %d, worst slew %.1f ps" [llength $clock_pins] $worst_slew]
+}

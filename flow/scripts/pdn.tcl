@@ -46,13 +46,52 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# MACRO GRIDS
-# Both macros carry their supplies as M4 bars across the full width, which
-# the core's M5 straps cross.
+# LANE MACRO GRIDS
+# Both macros carry their supplies as M4 bars across the full width. Over a
+# lane macro the core's M5 straps cross them.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells [list $ram_master $regfile_master] \
+  -cells [list $ram_master] \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# FIFO MACRO GRIDS
+# The FIFO columns draw the densest current of the block, and the thin core
+# M7 straps above them limit the drop most. Each macro gets its own M5 straps
+# on every bar, M6 above them and M7 straps on free tracks down from M8. The
+# free tracks fall at a different phase over the two columns, so each column
+# is its own grid with its own M7 offset.
+set columns [dict create]
+foreach regfile [find_insts $regfile_master] {
+  # pdngen takes instance names as regular expressions
+  regsub -all {[][\\.*+?(){}|^$]} [$regfile getName] {\\&} pattern
+  dict lappend columns [[$regfile getBBox] xMin] ^$pattern\$
+}
+set track_x [[$block findTrackGrid $m7] getGridX]
+set column 0
+dict for {column_x names} $columns {
+  set grid fifo_$column
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances $names -halo {0 0 0 0}
+  foreach layer {M5 M6} strap [list $fifo_m5_strap $fifo_m6_strap] {
+    lassign $strap width spacing pitch offset
+    add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+  set index 0
+  foreach x $track_x {
+    if {$index % $held_track_every == 1 && $x - $m7_pitch > $column_x} {
+      break
+    }
+    incr index
+  }
+  add_pdn_stripe -grid $grid -layer M7 -width $m7_strap_width -starts_with POWER \
+    -spacing [um [expr {$m7_pitch - [dbu $m7_strap_width]}]] \
+    -pitch [um [expr {$fifo_m7_strap_pitch_tracks * $m7_pitch}]] \
+    -offset [um [expr {$x - $column_x}]]
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+  add_pdn_connect -grid $grid -layers {M7 M8}
+  incr column
+}
 
 pdngen
 

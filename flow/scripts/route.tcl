@@ -57,6 +57,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+report_macro_pins
 
 # ANTENNAS
 # The kit's technology LEF carries no antenna rules, so both commands are

@@ -6,8 +6,7 @@ set ram_master fakeram7_64x256
 set regfile_master fakeregfile_64x64
 
 # FLOORPLAN
-set utilization 0.46
-set aspect_ratio 1.4
+set core_size {216.432 154.44}         ;# um, 46% of the first synthesis at 1.4:1
 
 set die_margin 2.16
 
@@ -47,6 +46,9 @@ set m8_strap {1.6 2.0 10.8 1.0}
 set m9_strap {1.6 2.0 10.8 1.0}
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
+set fifo_m5_strap {0.12 0.072 1.08 0.3}   ;# width, spacing, pitch, offset from the macro edge
+set fifo_m6_strap {0.288 0.096 2.7 0.6}
+set fifo_m7_strap_pitch_tracks 24
 set bump_pitch 35.0                     ;# rails alternate, so a rail's bumps are 49.5 um apart
 set bump_pad 16.0
 set bump_points_per_strap 3
