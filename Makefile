@@ -103,6 +103,7 @@ ci-check: check-floorplan
 signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	failed=0; \
 	$(MAKE) xcheck || failed=1; \
+	$(MAKE) macro-edges || failed=1; \
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/6_final.odb SCAN_DIR=build/scan_sim_final || failed=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/6_final.odb || failed=1; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \

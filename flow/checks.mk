@@ -1,6 +1,6 @@
 OPENROAD ?= openroad
 
-.PHONY: xcheck scan-sim
+.PHONY: xcheck scan-sim macro-edges proof
 
 # FOUR-STATE RESET CHECK
 XCHECK_DIR ?= build/xcheck
@@ -66,3 +66,20 @@ $(SCAN_DIR)/scan.pass: $(SCAN_DIR)/obj/scan_sim $(SCAN_DIR)/chains.txt
 	grep -qx 'TRACE PASS' $(SCAN_DIR)/trace.log
 	grep -qx 'SCAN PASS' $(SCAN_DIR)/scan.log
 	touch $@
+
+# MACRO CLOCK EDGES
+# The line-rate workload with a counter bound beside the bench, which may
+# not look inside the block itself.
+MACRO_EDGES_DIR ?= build/macro_edges
+
+macro-edges: | build
+	tests/power/run_macro_edges.sh $(MACRO_EDGES_DIR)
+
+# CONFIGURATION READ PROOF
+# Outside CI. The last run stopped undecided at PDR frame 15 after 25
+# minutes, so mutant 107 stands as a survivor.
+PROOF_DIR ?= build/proof
+
+proof: | build
+	mkdir -p $(PROOF_DIR)
+	cd tests/proofs && timeout 3600 sby -f -d $(CURDIR)/$(PROOF_DIR)/config_read config_read.sby pdr

@@ -1543,15 +1543,23 @@ module hosho_ipp_tb;
     end
   endtask
 
+  // MACRO CLOCK EDGE WINDOW
+  // Set while the workload traffic runs. The bench itself never looks inside
+  // the block, so tests/power/macro_edges.sv counts the edges over it.
+  bit macro_edges_on = 1'b0;
+
   // TESTS
   task automatic test_workload();
     longint start_edges;
     configure();
+    drain();
     forbid_defaults = 1'b1;
     ready_mode = READY_HIGH;
     start_edges = mac_edges;
+    macro_edges_on = 1'b1;
     line_rate(2400, TRAFFIC_SIX_STATE);
     drain();
+    macro_edges_on = 1'b0;
     forbid_defaults = 1'b0;
     if (source_count[SOURCE_MATCH] + source_count[SOURCE_NO_MATCH] != traffic_frames)
       error($sformatf("workload: %0d of %0d frames walked to a result", source_count[SOURCE_MATCH] +
