@@ -75,7 +75,9 @@ proc split_leaf {net index} {
     incr sum_y [lindex $load 3]
   }
   set buffer [odb::dbInst_create $block [$driver getMaster] clock_leaf_split_$index]
-  set new_net [odb::dbNet_create $block clock_leaf_split_$index]
+  # A net must not share its buffer's name, or the written netlist holds a
+  # wire and a cell of one name, which Yosys refuses.
+  set new_net [odb::dbNet_create $block clock_leaf_net_$index]
   $new_net setSigType CLOCK
   [$buffer findITerm A] connect [[$driver findITerm A] getNet]
   [$buffer findITerm Y] connect $new_net
