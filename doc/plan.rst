@@ -400,7 +400,13 @@ Floorplan
 The outline is a 1.4:1 rectangle sized for 46% starting utilization
 (standard cells of the synthesized netlist plus macros, over the core area).
 The first synthesis gives 8,836 um2 of cells and 6,541 um2 of macros, so the
-core is (8,836 + 6,541) / 0.46 = 33,430 um2, which is 216.4 x 154.4 um.
+core is (8,836 + 6,541) / 0.46 = 33,430 um2, which is 216.4 x 154.4 um
+(216.432 x 154.44 um on whole sites and rows). With 2.16 um margins and the
+south margin raised to 3.24 um, so that the lane macros' M4 pins fall on
+tracks, the die is 220.752 x 159.84 um (35,285 um2). The outline is fixed at
+RTL freeze, so the floorplan stage takes the core size as a setting and
+only prints the utilization that a later netlist gives (46.02% with the
+macro clock gates).
 
 The strips are derived inside that width:
 
@@ -465,3 +471,9 @@ The RTL is frozen at commit 2f1c3cf, the last commit that changed
 needs a reason from a report, a review or a failing test, written in its
 commit message, and the two functional changes are made as ECOs on the
 routed database.
+
+One such change was made. The macro clock gates (commit ef40ac7) were
+added after freeze because the power report of run 09 gave 63.9 of
+88.1 mW to the macros and its drop report failed at the FIFO macros. The
+whole bench, coverage, mutants, the four-state check and the scan shift
+simulation were run again on it (run 10).
