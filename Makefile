@@ -16,7 +16,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth bench ci ci-bench ci-flow ci-early ci-check signoff clean FORCE
+.PHONY: all synth bench ci ci-bench ci-eco-bench ci-flow ci-early ci-check signoff clean FORCE
 all: synth
 
 # BUILD FOLDER
@@ -67,6 +67,7 @@ ifneq ($(wildcard flow/pnr.mk),)
 include flow/pnr.mk
 include flow/route.mk
 include flow/checks.mk
+include flow/eco.mk
 else
 ci-place check-floorplan $(BUILD)/6_final.odb $(BUILD)/6_final.gds:
 	@echo "flow/pnr.mk is missing, so there is no physical flow to run" >&2
@@ -83,10 +84,16 @@ bench: | build
 # The bench runs beside the flow, so a failing bench does not hide a failing
 # flow. The early checks and the floorplan check need the placed database.
 ci: | build/ci
-	$(MAKE) --keep-going --jobs=2 --output-sync=target ci-bench ci-flow
+	$(MAKE) --keep-going --jobs=3 --output-sync=target ci-bench ci-flow ci-eco-bench
 
 ci-bench: | build/ci
 	signoff run $(CONFIG) --only $(CI_CHECKS) -j $(THREADS) --out build/ci/bench
+
+# The patched benches of the ECO revisions run on their patched sources.
+ci-eco-bench: | build/ci
+	$(MAKE) build/$(DESIGN)_eco1/src/design.json build/$(DESIGN)_eco2/src/design.json
+	signoff run signoff/$(DESIGN)_eco1.toml --only design,bench -j $(THREADS) --out build/ci/eco1
+	signoff run signoff/$(DESIGN)_eco2.toml --only design,bench -j $(THREADS) --out build/ci/eco2
 
 ci-flow:
 	$(MAKE) ci-place
@@ -107,6 +114,7 @@ signoff: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 	$(MAKE) scan-sim SCAN_ODB=$(BUILD)/6_final.odb SCAN_DIR=build/scan_sim_final || failed=1; \
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/6_final.odb || failed=1; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) eco-signoff || failed=1; \
 	exit $$failed
 
 clean:

@@ -8,7 +8,8 @@ pins is in ``doc/interface.rst``.
 Outline and pins
 ----------------
 
-The core is 216.43 x 154.44 um inside a die of 220.75 x 159.84 um (run 02).
+The core is 216.43 x 154.44 um inside a die of 220.75 x 159.84 um. The outline
+was fixed at RTL freeze and is the same for every revision.
 
 .. list-table::
    :header-rows: 1
@@ -69,17 +70,31 @@ The mean clock arrival at the block's registers, from the clock pin, is:
      - TT
      - FF
    * - ``clk_core``
-     - 372 ps
-     - 269 ps
-     - 212 ps
+     - 363 ps
+     - 262 ps
+     - 206 ps
    * - ``clk_mac``
-     - 347 ps
-     - 251 ps
-     - 198 ps
+     - 366 ps
+     - 266 ps
+     - 211 ps
 
-These come from the sign-off run on the final layout (run 09). The port
+These come from the sign-off run on the final layout of the base revision
+(run 10). The port
 budgets count from these arrivals, so the top balances its own registers
 that talk to the block against them.
+
+Scan chains
+-----------
+
+The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
+shifted at up to 100 MHz with ``scan_en`` high and ``test_mode`` high.
+Chains 0 to 4 hold the ``clk_mac`` flops and chains 5 to 15 the
+``clk_core`` flops, 966 to 1,022 flops a chain (15,741 in all). Each chain
+is clocked by its own domain's clock pin. The scan flops have only an
+inverting output, so a chain inverts at every flop. The chain table, with
+the order and inversion of every flop, is written by the flow
+(``scan_chains_tree.tsv`` in the build folder) and is delivered with the
+views.
 
 Routing resources
 -----------------
@@ -101,7 +116,10 @@ M9 straps under its pad at three points. The file is written by
 The static drop limit of 2.5% per rail applies to the block's own grid
 from those points. The chip's drop from its supply to the bumps adds to it
 and must be budgeted at the top. The SRAM power assumed is 2.0 mW per
-64x256 macro and 1.2 mW per 64x64 macro.
+64x256 macro and 1.2 mW per 64x64 macro, on top of the Liberty's charge
+for each clock edge. On the line-rate workload the block draws 58.3 mW at
+TT, and the worst static drop is 1.55% on VDD and 1.78% on VSS, both at the
+header FIFO macros (run 10).
 
 Configuration packets
 ---------------------

@@ -133,4 +133,6 @@ handoff: $(BUILD)/6_final.gds $(FINAL_FILES) $(VIEW_FILES)
 	cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN).v
 	cp $(BUILD)/6_final_ss.spef $(HANDOFF)/$(DESIGN)_ss.spef
 	cp $(BUILD)/6_final_ff.spef $(HANDOFF)/$(DESIGN)_ff.spef
-	cp $(BUILD)/6_final.sdc $(HANDOFF)/$(DESIGN).sdc
+	cp constraints/func.sdc $(HANDOFF)/$(DESIGN)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	cp $(BUILD)/scan_chains_tree.tsv $(HANDOFF)/$(DESIGN)_scan_chains.tsv

@@ -9,7 +9,9 @@ Records: `01 <01_first_synthesis.rst>`_ (synthesis and lane count),
 `06 <06_first_route.rst>`_ (first routing, ECO crash),
 `07 <07_first_signoff.rst>`_ (first whole sign-off run),
 `08 <08_second_signoff.rst>`_ (second run, leaf and strap fixes),
-`09 <09_third_signoff.rst>`_ (third run, only the static drop open).
+`09 <09_third_signoff.rst>`_ (third run, only the static drop open),
+`10 <10_clean_signoff.rst>`_ (gated macro clocks and FIFO macro grids, first
+``make signoff`` from a clean checkout).
 Sign-off figures of the last recorded run are in ``signoff.csv``.
 
 .. list-table::
@@ -105,3 +107,12 @@ Sign-off figures of the last recorded run are in ``signoff.csv``.
      - 0
      - 0 beyond stock
      - 10,640 cells, 51.8%
+   * - `10 <10_clean_signoff.rst>`_
+     - a47a7f2
+     - ``make signoff`` from a clean checkout
+     - +6.3 (sign-off)
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 beyond stock
+     - 10,727 cells

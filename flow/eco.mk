@@ -1,0 +1,140 @@
+# ECO REVISIONS
+# A revision applies its RTL patches to a copy of the frozen sources,
+# synthesizes that copy exactly as the base is synthesized, and patches the
+# routed database of the revision that it starts from. The base RTL,
+# scripts and databases are left as they are.
+ECO_REVISIONS := $(sort $(patsubst eco/%.patch,%,$(wildcard eco/eco*.patch)))
+
+ECO_PATCHES_eco1 := eco/eco1.patch
+ECO_FROM_eco1 := build/$(DESIGN)
+ECO_PATCHES_eco2 := eco/eco1.patch eco/eco2.patch
+ECO_FROM_eco2 := build/$(DESIGN)_eco1
+
+ECO_MACRO_LIBERTY := $(addprefix $(ROUTE_PLATFORM)/lib/NLDM/,fakeram7_64x256.lib fakeregfile_64x64.lib)
+ECO_LIBERTY := $(SCAN_LIBERTY) $(ECO_MACRO_LIBERTY)
+ECO_MAP_LIBERTY := $(foreach lib,$(SCAN_LIBERTY),$(if $(findstring _SEQ_,$(lib)),,$(lib)))
+ECO_READ_LIBERTY := $(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);)
+
+eco_run = FLOW_HOME=$(FLOW_HOME) PNR_BUILD=$(1) PNR_SDC=constraints/flow.sdc PNR_DONT_USE='$(DONT_USE)' \
+	QT_QPA_PLATFORM=offscreen TMPDIR=/tmp $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+.PHONY: eco eco-signoff $(ECO_REVISIONS) $(addsuffix -signoff,$(ECO_REVISIONS))
+
+eco: $(ECO_REVISIONS)
+eco-signoff: $(addsuffix -signoff,$(ECO_REVISIONS))
+
+define eco_revision
+ECO_BUILD_$(1) := build/$(DESIGN)_$(1)
+
+$(1): $$(ECO_BUILD_$(1))/6_final.gds
+
+# PATCHED SOURCES
+# The stamp holds the names and hashes of the patches, so that another
+# patch list redoes the copy even when its files are older.
+$$(ECO_BUILD_$(1))/patches.sha256: $$(ECO_PATCHES_$(1)) FORCE | build
+	mkdir -p $$(ECO_BUILD_$(1))
+	@sha256sum $$(ECO_PATCHES_$(1)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# The copy keeps the project's layout, so its synthesis reads the same
+# relative paths and unchanged modules come out identical. The revision's
+# design file points the bench and the checks at the patched copy.
+$$(ECO_BUILD_$(1))/src/design.json: $$(ECO_BUILD_$(1))/patches.sha256 design.json $$(RTL_FILES) flow/config.mk \
+		constraints/flow.sdc | build
+	rm -rf $$(ECO_BUILD_$(1))/src
+	mkdir -p $$(ECO_BUILD_$(1))/src
+	rsync -a --exclude build --exclude .git ./ $$(ECO_BUILD_$(1))/src/
+	for patch in $$(ECO_PATCHES_$(1)); do patch -p1 --no-backup-if-mismatch -d $$(ECO_BUILD_$(1))/src < $$$$patch; done
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+		design["files"] = [prefix + name for name in design["files"]]; \
+		design["bench"]["files"] = [prefix + name for name in design["bench"]["files"]]; \
+		design["model"] = prefix + design["model"]; design["spec"] = prefix + design["spec"]; \
+		design["flow"]["config"] = prefix + design["flow"]["config"]; \
+		design["flow"]["sdc"] = [prefix + name for name in design["flow"]["sdc"]]; \
+		json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+		$$@ $$(ECO_BUILD_$(1))/src $$(ECO_BUILD_$(1))/design.json
+	touch $$@
+
+# SYNTHESIS
+$$(ECO_BUILD_$(1))/1_synth.v: $$(ECO_BUILD_$(1))/src/design.json
+	cd $$(ECO_BUILD_$(1))/src && $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$$(CURDIR)/$$(ECO_BUILD_$(1))/src/flow/config.mk \
+		WORK_HOME=$$(CURDIR)/$$(ECO_BUILD_$(1))/orfs \
+		NUM_CORES=$$(THREADS) \
+		DONT_USE_CELLS='$$(DONT_USE)' clean_synth
+	cd $$(ECO_BUILD_$(1))/src && $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$$(CURDIR)/$$(ECO_BUILD_$(1))/src/flow/config.mk \
+		WORK_HOME=$$(CURDIR)/$$(ECO_BUILD_$(1))/orfs \
+		NUM_CORES=$$(THREADS) \
+		DONT_USE_CELLS='$$(DONT_USE)' synth
+	cp $$(ECO_BUILD_$(1))/orfs/results/asap7/$$(DESIGN)/base/1_synth.sdc $$(ECO_BUILD_$(1))/1_synth.sdc
+	cp $$(ECO_BUILD_$(1))/orfs/results/asap7/$$(DESIGN)/base/1_2_yosys.v $$@
+
+# NETLISTS COMPARED
+# The frozen side is the netlist that the routed database holds, so every
+# net that the patch reuses is found by its own driver there.
+$$(ECO_BUILD_$(1))/frozen.v: $$(ECO_FROM_$(1))/5_2_eco.odb tests/scan/write_netlist.tcl | build
+	mkdir -p $$(ECO_BUILD_$(1))
+	SCAN_ODB=$$< SCAN_NETLIST=$$@ $$(OPENROAD) -exit -no_splash -threads $$(THREADS) \
+		-log $$(ECO_BUILD_$(1))/frozen.log tests/scan/write_netlist.tcl
+
+$$(ECO_BUILD_$(1))/frozen.json: $$(ECO_BUILD_$(1))/frozen.v
+	yosys -q -l $$(ECO_BUILD_$(1))/frozen_json.log \
+		-p '$$(ECO_READ_LIBERTY) read_verilog $$<; hierarchy -top $$(DESIGN); write_json $$@'
+
+$$(ECO_BUILD_$(1))/patched.json: $$(ECO_BUILD_$(1))/1_synth.v
+	yosys -q -l $$(ECO_BUILD_$(1))/patched_json.log \
+		-p '$$(ECO_READ_LIBERTY) read_verilog $$<; hierarchy -top $$(DESIGN); \
+		setattr -mod -unset keep_hierarchy; flatten -separator /; write_json $$@'
+
+# PATCH
+$$(ECO_BUILD_$(1))/eco_patch.tcl: $$(ECO_BUILD_$(1))/frozen.json $$(ECO_BUILD_$(1))/patched.json flow/scripts/eco_diff.py
+	rm -rf $$(ECO_BUILD_$(1))/eco_problems
+	mkdir -p $$(ECO_BUILD_$(1))/eco_problems
+	python3 flow/scripts/eco_diff.py \
+		--frozen $$(ECO_BUILD_$(1))/frozen.json \
+		--patched $$(ECO_BUILD_$(1))/patched.json \
+		--liberty $$(ECO_LIBERTY) \
+		--map-liberty $$(ECO_MAP_LIBERTY) \
+		--dont-use '$$(DONT_USE)' \
+		--inserted 'scan_in*' 'scan_out*' \
+		--prefix $(1) \
+		--work $$(ECO_BUILD_$(1))/eco_problems \
+		--jobs $$(THREADS) \
+		--out $$@.new | tee $$(ECO_BUILD_$(1))/eco_patch.log
+	mv $$@.new $$@
+
+# ROUTED DATABASE
+$$(ECO_BUILD_$(1))/5_2_eco.odb: $$(ECO_BUILD_$(1))/eco_patch.tcl $$(ECO_FROM_$(1))/5_2_eco.odb \
+		flow/scripts/eco_apply.tcl $$(PNR_COMMON)
+	cp $$(ECO_FROM_$(1))/power_sources.toml $$(ECO_BUILD_$(1))/power_sources.toml
+	ECO_START=$$(ECO_FROM_$(1))/5_2_eco.odb \
+	ECO_PATCH=$$(ECO_BUILD_$(1))/eco_patch.tcl \
+	ECO_PREFIX=$(1) \
+	ECO_CHAINS=$$(ECO_FROM_$(1))/scan_chains_tree.tsv \
+	ECO_THREADS=$$(THREADS) \
+	ECO_LOG=$$(ECO_BUILD_$(1))/5_2_eco.log \
+	$$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_eco.log flow/scripts/eco_apply.tcl
+
+# FINISH AND GDS
+# The base rules run on the revision's folder. Its ECO database is taken
+# as built, so that make does not look for the stages before it there.
+$$(ECO_BUILD_$(1))/6_final.gds: $$(ECO_BUILD_$(1))/5_2_eco.odb
+	$$(MAKE) --no-print-directory -o $$< BUILD=$$(ECO_BUILD_$(1)) finish gds
+
+$(1)-handoff: $$(ECO_BUILD_$(1))/6_final.gds
+	$$(MAKE) --no-print-directory -o $$(ECO_BUILD_$(1))/5_2_eco.odb BUILD=$$(ECO_BUILD_$(1)) handoff
+
+$(1)-signoff: $$(ECO_BUILD_$(1))/6_final.gds
+	failed=0; \
+	$$(MAKE) scan-sim SCAN_ODB=$$(ECO_BUILD_$(1))/6_final.odb SCAN_DIR=build/scan_sim_$(1) || failed=1; \
+	signoff run signoff/$$(DESIGN)_$(1).toml -j $$(THREADS) $$(SIGNOFF_ARGS) || failed=1; \
+	exit $$$$failed
+endef
+
+# The finish and GDS rules are run again with BUILD set to a revision's
+# folder, where these rules would name the same files.
+ifeq ($(BUILD),build/$(DESIGN))
+$(foreach revision,eco1 eco2,$(eval $(call eco_revision,$(revision))))
+handoff: $(addsuffix -handoff,$(ECO_REVISIONS))
+endif
