@@ -128,6 +128,8 @@ $(1)-handoff: $$(ECO_BUILD_$(1))/6_final.gds
 $(1)-signoff: $$(ECO_BUILD_$(1))/6_final.gds
 	failed=0; \
 	$$(MAKE) scan-sim SCAN_ODB=$$(ECO_BUILD_$(1))/6_final.odb SCAN_DIR=build/scan_sim_$(1) || failed=1; \
+	FROZEN_START=$$(ECO_FROM_$(1))/6_final.odb FROZEN_ODB=$$(ECO_BUILD_$(1))/6_final.odb \
+		$$(OPENROAD) -exit -no_splash -threads 2 scripts/check_frozen.tcl || failed=1; \
 	signoff run signoff/$$(DESIGN)_$(1).toml -j $$(THREADS) $$(SIGNOFF_ARGS) || failed=1; \
 	exit $$$$failed
 endef

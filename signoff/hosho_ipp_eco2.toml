@@ -11,7 +11,7 @@ gds = "build/hosho_ipp_eco2/6_final.gds"
 start = "build/hosho_ipp_eco1/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9"]
-except = ["u_config/trust*", "g_lane*/tag_c*", "g_lane*/head_tag*", "g_lane*/tail_tag*",
+except = ["u_config/trust*", "g_lane*/tag_c*", "g_lane*/result_tag*", "g_lane*/tail_tag*",
           "u_classifier/match_fallback*"]
 reason = "the ECO adds registers as sinks of existing leaf nets: the trust bits under the port-default clock gate, the outer tag in each lane and the no-match priority in the classifier on the core clock"
 
