@@ -128,11 +128,49 @@ The block executes every frame with EtherType 0x88B5 and opcode 1 or 2 as
 a configuration packet, from any port. The MAC must drop such frames on
 ports that face untrusted senders.
 
+Revisions
+---------
+
+Three revisions are delivered. Each has the same outline, pins, pin order,
+macros, power grid, feed points and clock tree, which the sign-off's frozen
+check and ``scripts/check_frozen.tcl`` confirm against the revision it
+starts from. Their timing budgets are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Function
+     - Change in the layout
+     - Signed off
+   * - base
+     - as in ``doc/interface.rst``
+     - netlist freeze (run 10)
+     - yes
+   * - ``eco1``
+     - overrun stop: a walk whose next base reaches byte 64 ends as
+       ``TRUNCATED`` and the frame takes its port default
+     - 16 gates added and 4 removed in the three lanes (run 11)
+     - yes (run 11)
+   * - ``eco2``
+     - ``eco1`` plus PCP trust: bit 5 of each port default word is a trust
+       bit, and a frame with no rule match on a trusted port takes the
+       outer VLAN tag's PCP as its priority
+     - 306 cells added (47 of them scan flops on existing clock-gate
+       leaves and chains) and 42 removed (run 12)
+     - no: over the ECO cell limit and short of setup
+
+The ECO revisions' patched specification is in ``eco/``. In ``eco2`` the
+scan chains hold 15,788 flops instead of 15,741, still 966 to 1,022 a
+chain, and the chain table of each revision is written with its views.
+
 Hand-off views
 --------------
 
-``make handoff`` collects the GDS, the LEF abstract, a Liberty view per
-corner (each written in a session with only that corner loaded), the
-netlist, the SPEF per corner and the SDC in ``build/hosho_ipp/handoff``.
+``make handoff`` collects, for each revision, the GDS, the LEF abstract, a
+Liberty view at SS and at FF (each written in a session with only that
+corner loaded), the netlist, the SPEF per corner, the SDC of each mode and
+the scan chain table in ``build/hosho_ipp/handoff``,
+``build/hosho_ipp_eco1/handoff`` and ``build/hosho_ipp_eco2/handoff``.
 Both SRAM views have typical-only timing, so every figure on a path
 through a macro is an estimate.

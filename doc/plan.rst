@@ -451,9 +451,13 @@ Designed in for the ECOs
 * Overrun stop: stage C of the lane already has the next base with its top
   bit as an exact overrun, the result word has the ``TRUNCATED`` code, and
   any non-accepting status already selects the port default.
-* PCP trust: dispatch can take the outer VLAN PCP from header bytes 12 to
-  15 once per frame, each context can carry it with its descriptor, and the
-  eight trust bits sit beside the port defaults under their clock gate.
+* PCP trust: the planned route through dispatch would have stored four
+  bits for every context. The ECO instead takes the outer tag from each
+  lane's header window in stage B and carries it through the stage C
+  register and the result buffer, and the eight trust bits sit beside the
+  port defaults under their clock gate. That is still 47 new flops, and
+  the revision adds about 306 instances against the limit of 150 (run
+  12).
 * Placement leaves room near stage C, dispatch and the classifier for up to
   150 new cells.
 
@@ -461,7 +465,8 @@ Verification status and RTL freeze
 ----------------------------------
 
 The bench's twelve runs cover 99.8% of the RTL's lines and 99.5% of its
-branches in the sign-off coverage check (run 07), against a bar of 90%.
+branches in the sign-off coverage check (runs 07 and 10), against a bar of
+90%.
 Nothing is excluded. The one branch that no run reaches is the
 ``TRUNCATED`` source code in the classifier, which only the overrun-stop
 ECO can produce.
@@ -477,3 +482,41 @@ added after freeze because the power report of run 09 gave 63.9 of
 88.1 mW to the macros and its drop report failed at the FIFO macros. The
 whole bench, coverage, mutants, the four-state check and the scan shift
 simulation were run again on it (run 10).
+
+Netlist freeze
+--------------
+
+The netlist is frozen at commit a47a7f2, whose ``make signoff`` from a
+clean checkout gave ``SIGNOFF PASS`` (run 10). From there on the pins, the
+macros, the power grid and the clock tree of the base revision stay as
+they are, and ``make`` rebuilds the base database from that commit's RTL,
+constraints and flow scripts, which no later commit changes. The two ECO
+revisions start from this database (``eco/`` and ``flow/eco.mk``).
+
+ECO room
+--------
+
+Placement pads the cells of dispatch, the classifier and the lane stage C
+registers by one site on each side, and the block is 52% utilized after
+routing. The floorplan check counts the free area, fill included, in the
+5 um bins that hold cells of each region on the final base database
+(run 10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Free area
+     - Cells of the mean size (0.169 um2)
+   * - dispatch
+     - 2,549 um2
+     - 15,101
+   * - classifier
+     - 1,442 um2
+     - 8,540
+   * - lane stage C registers
+     - 1,259 um2
+     - 7,459
+
+Each region thus has room for far more than the 150 cells of an ECO.
+

@@ -66,7 +66,18 @@ The net was renamed (50ce408) and ``make signoff`` was resumed in the same
 checkout, which redid the timing ECO, fill and GDS (57 min including the
 sign-off run). That sign-off run failed only because the drop now passed
 under the stale pending row. The row was removed (a47a7f2) and
-``make signoff`` was run once more, which redid only the checks.
+``make signoff`` was run once more, which redid only the checks (30 min)
+and ended in::
+
+   PASS  ir           2 of 2 items passed, 852 s
+   PASS  drc          3 of 3 items passed, 1500 s
+   PASS  mutants      2 of 2 items passed, 1620 s
+   SIGNOFF PASS hosho_ipp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The scan simulation, the four-state check, the macro edge count and the
+floorplan check passed in the same ``make signoff``. ``runs/signoff.csv``
+is recorded from this run. Every stage from synthesis to GDS was built in
+this checkout, so the base revision is signed off at a47a7f2.
 
 Figures
 -------

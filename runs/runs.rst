@@ -11,7 +11,9 @@ Records: `01 <01_first_synthesis.rst>`_ (synthesis and lane count),
 `08 <08_second_signoff.rst>`_ (second run, leaf and strap fixes),
 `09 <09_third_signoff.rst>`_ (third run, only the static drop open),
 `10 <10_clean_signoff.rst>`_ (gated macro clocks and FIFO macro grids, first
-``make signoff`` from a clean checkout).
+``make signoff`` from a clean checkout),
+`11 <11_eco1.rst>`_ (overrun stop ECO),
+`12 <12_eco2.rst>`_ (PCP trust ECO, over its cell limit).
 Sign-off figures of the last recorded run are in ``signoff.csv``.
 
 .. list-table::
@@ -116,3 +118,22 @@ Sign-off figures of the last recorded run are in ``signoff.csv``.
      - 0
      - 0 beyond stock
      - 10,727 cells
+   * - `11 <11_eco1.rst>`_
+     - 4421539
+     - ``eco1`` on run 10, sign-off
+     - +6.3 (sign-off)
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 beyond stock
+     - 16 cells added, 4 removed
+   * - `12 <12_eco2.rst>`_
+     - 4421539
+     - ``eco2`` on run 11, sign-off
+     - -110.6 (sign-off)
+     - -1,952 over 83 endpoints
+     - +5.1 at FF
+     - 0
+     - 0 beyond stock
+     - 306 cells added, 42 removed
+

@@ -1,17 +1,49 @@
 name,figure,value
-hosho_ipp,bench_cycles,3113
+hosho_ipp,bench_cycles,3110
 hosho_ipp,bench_header_interval_cycles,2
 hosho_ipp,bench_header_latency_cycles,29
-hosho_ipp,cell_area_um2,10640.1
+hosho_ipp,cell_area_um2,10726.5
 hosho_ipp,core_area_um2,33425.8
 hosho_ipp,die_area_um2,35285
-hosho_ipp,excepted_endpoints,1044
+hosho_ipp,excepted_endpoints,1076
 hosho_ipp,exceptions,16
-hosho_ipp,hold_slack_ns,0.004073
+hosho_ipp,hold_slack_ns,0.005479
 hosho_ipp,max_delays_ns,1
 hosho_ipp,period_ns,1
-hosho_ipp,power_mw,88.0595
-hosho_ipp,setup_slack_ns,0.03543
-hosho_ipp,synth_cells,59415
-hosho_ipp,timed_endpoints,66252
-hosho_ipp,wire_length_um,638055
+hosho_ipp,power_mw,58.3144
+hosho_ipp,setup_slack_ns,0.006311
+hosho_ipp,synth_cells,59434
+hosho_ipp,timed_endpoints,66290
+hosho_ipp,wire_length_um,643431
+hosho_ipp_eco1,bench_cycles,3110
+hosho_ipp_eco1,bench_header_interval_cycles,2
+hosho_ipp_eco1,bench_header_latency_cycles,29
+hosho_ipp_eco1,cell_area_um2,10727.3
+hosho_ipp_eco1,core_area_um2,33425.8
+hosho_ipp_eco1,die_area_um2,35285
+hosho_ipp_eco1,excepted_endpoints,1076
+hosho_ipp_eco1,exceptions,16
+hosho_ipp_eco1,hold_slack_ns,0.00548
+hosho_ipp_eco1,max_delays_ns,1
+hosho_ipp_eco1,period_ns,1
+hosho_ipp_eco1,power_mw,57.417
+hosho_ipp_eco1,setup_slack_ns,0.006325
+hosho_ipp_eco1,synth_cells,59592
+hosho_ipp_eco1,timed_endpoints,66290
+hosho_ipp_eco1,wire_length_um,644619
+hosho_ipp_eco2,bench_cycles,3110
+hosho_ipp_eco2,bench_header_interval_cycles,2
+hosho_ipp_eco2,bench_header_latency_cycles,29
+hosho_ipp_eco2,cell_area_um2,10764.5
+hosho_ipp_eco2,core_area_um2,33425.8
+hosho_ipp_eco2,die_area_um2,35285
+hosho_ipp_eco2,excepted_endpoints,1076
+hosho_ipp_eco2,exceptions,16
+hosho_ipp_eco2,hold_slack_ns,0.005102
+hosho_ipp_eco2,max_delays_ns,1
+hosho_ipp_eco2,period_ns,1
+hosho_ipp_eco2,power_mw,57.5643
+hosho_ipp_eco2,setup_slack_ns,-0.110598
+hosho_ipp_eco2,synth_cells,59550
+hosho_ipp_eco2,timed_endpoints,66478
+hosho_ipp_eco2,wire_length_um,650976

@@ -10,46 +10,70 @@ SS corner (0.63 V, 100 C).
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final routed database (`6_final.odb`, run 09): capture
-and the two header FIFO columns on the west, the three lane macros flush
-with the north edge, results leaving on the east, test pins on the south.
+The picture is the final routed database of the base revision
+(`6_final.odb`, run 10, commit a47a7f2): capture and the two header FIFO
+columns on the west, the three lane macros flush with the north edge,
+results leaving on the east, test pins on the south.
 `doc/images/congestion.png` is the global-route congestion map of the same
 run. Both are written by the flow (`save_image` in `finish.tcl` and
 `route.tcl`) and scaled to 640 pixels with ImageMagick's `convert`.
 
 ## Status
 
-The block is **not signed off**. The whole flow runs from a clean checkout
-to GDS, and the last whole sign-off run (run 09, commit 69d088a) fails
-only on the pending items below. RTL freeze is declared at commit 2f1c3cf
-(`doc/plan.rst`).
+There are three revisions: the base, `eco1` (overrun stop, on the base)
+and `eco2` (PCP trust, on `eco1`).
 
-| Target | Goal | Measured (run 09) |
-|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +35.4 ps at SS, extracted |
-| MAC clock | 781.25 MHz | met in the same run |
-| hold | 0 at SS, TT and FF, both modes | +4.1 ps, worst at FF |
-| scan shift | 100 MHz | setup +157.7 ps in `shift` at SS |
-| header interval (backlog) | at most 2.2 cycles | 2.00 |
-| header latency | at most 32 cycles | 29 |
-| utilization at floorplan | 46% | 46.00% |
-| aspect | 1.4:1 | 1.401 (216.4 x 154.4 um core) |
-| SLVT share | at most 28% | 19.4% of 63,103 cells (final) |
-| size | about 50,000 instances, 11 macros | 59,415 synthesized cells, 11 macros |
-| M7 holds | every third track | 1,150 of 3,449 tracks held |
-| static IR drop | 2.5% per rail | **VDD 4.56%, VSS 4.16% (open)** |
-| DRC, LVS, routing, antennas | clean | clean: no DRC marker beyond the stock ones, LVS, routing and antennas pass |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches |
+* The base is **signed off**. `make signoff` from a clean checkout ended in
+  `SIGNOFF PASS`, and all own checks passed (run 10, commit a47a7f2).
+  Netlist freeze is declared at a47a7f2 (`doc/plan.rst`).
+* `eco1` is **signed off**. Built on the base database with the ECO
+  scripts of commit 4421539, its `make eco1-signoff` ended in `SIGNOFF
+  PASS`, and its scan shift simulation and macro and grid check passed
+  (run 11).
+* `eco2` is **not signed off**. It adds about 306 instances against the
+  limit of 150, misses setup at SS by about 110 ps, and breaks the slew
+  limits at its new flops (run 12). Each miss is listed below.
+
+| Target | Goal | Base (run 10) | eco1 (run 11) | eco2 (run 12) |
+|---|---|---|---|---|
+| core clock | 1.0 GHz at SS, 5% OCV | setup +6.3 ps | setup +6.3 ps | **setup -110.6 ps** (open) |
+| MAC clock | 781.25 MHz | met | met | met |
+| hold | 0 at SS, TT and FF, both modes | +5.5 ps at FF | +5.5 ps at FF | +5.1 ps at FF |
+| scan shift | 100 MHz | setup +129.2 ps | setup +129.2 ps | setup +129.1 ps |
+| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 |
+| header latency | at most 32 cycles | 29 | 29 | 29 |
+| utilization at floorplan | 46% | 46.02% | same outline | same outline |
+| aspect, die area | 1.4:1, at most 35,300 um2 | 1.401, 35,285 um2 | same | same |
+| SLVT share | at most 28% | 19.2% of 63,552 cells | 19.2% of 63,564 cells | 19.3% of 63,828 cells |
+| size | about 50,000 instances, 11 macros | 59,434 synthesized cells, 11 macros | 59,592 synthesized | 59,550 synthesized |
+| ECO size | at most 150 added, 400 moved | | 16 added, 0 moved | **about 306 added** (open), 0 moved |
+| M7 holds | every third track | 1,150 of 3,449 tracks | same | same |
+| static IR drop | 2.5% per rail | VDD 1.55%, VSS 1.78% | VDD 1.55%, VSS 1.77% | VDD 1.55%, VSS 1.77% |
+| workload power (TT) | | 58.3 mW | 57.4 mW | 57.6 mW |
+| DRC, LVS, routing | clean | clean | clean | clean |
+| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 100% lines and branches | 100% lines and branches |
+| sign-off verdict | `SIGNOFF PASS` | PASS | PASS | **OPEN**, not signed off |
 
 Open items, each in `signoff/pending` with its figure:
 
-* Static drop. The power check gives each 64x64 macro 4.95 mW from the
-  kit's Liberty (1.345 pJ on every edge of both clocks) and adds the
-  specification's 1.2 mW, so each counts about 6.1 mW where the
-  specification assumes 1.2 mW. The macros take 63.9 mW of the 88.1 mW
-  workload power, and the drop peaks at the header FIFO macro columns
-  (runs 07 and 08). We believe the limits file should replace the
-  Liberty figure rather than add to it. The grid was not changed.
+* `eco2` cell count. The PCP trust needs 47 new flops: the outer tag is
+  carried with each frame through the stage C register and the two-entry
+  result buffer of all three lanes, with 8 trust bits and 3 classifier
+  bits. ABC's patch over existing nets adds 259 gates, and an area-mapped
+  patch still 241. Only one architecture was tried.
+* `eco2` setup. The worst path runs from a port-default data bit through
+  the configuration logic's heavily loaded nets into the new trust flops'
+  enables. The ECO stage sizes only its new cells, on placement
+  parasitics, and repairs no timing after its route.
+* `eco2` slew. The 47 new scan flops' scan enable pins see up to 1.56 ns
+  of slew against 0.32 ns, because the ECO stage joins them to the
+  existing `scan_en` net without buffers, and the trust flops' clock pins
+  read 61.0 ps against 60 ps at TT on the port-default gate's leaf.
+
+## Release
+
+Release 1.0 is not made yet. `signoff run --release` has not been run on
+any revision, and `eco2` would not pass it with the misses above.
 
 ## Layout of the repository
 
@@ -58,21 +82,22 @@ Open items, each in `signoff/pending` with its figure:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `models/` | behavioural models of the two SRAM macros |
 | `tb/` | self-checking testbench and reference model |
-| `tests/` | four-state reset check and scan shift simulation |
+| `tests/` | four-state reset check, scan shift simulation, macro edge count, proof |
 | `constraints/` | `func.sdc` and `shift.sdc` for sign-off, `flow.sdc` for the flow |
-| `flow/` | ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | floorplan, layer and scan check |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `flow/` | ORFS synthesis settings, our own OpenROAD stages and the ECO stage |
+| `scripts/` | floorplan, layer and scan check; macro and grid check of the ECO revisions |
+| `signoff/` | sign-off configurations of the three revisions, locked limits, pending items |
+| `eco/` | the ECO patches, applied by `make` to a copy of the frozen sources |
 | `doc/` | specification (`interface.rst`), plan, review table, integration notes |
 | `runs/` | run table, records and `signoff.csv` |
 
 ## Tools
 
 The project needs the machine's OpenROAD, OpenROAD-flow-scripts
-(`$FLOW_HOME`, ASAP7 platform), Yosys with its built-in slang front end,
-Verilator, Icarus Verilog, KLayout and the `signoff` command, which is the
-project's sign-off. Only `SIGNOFF PASS` from `signoff run
-signoff/hosho_ipp.toml` counts as signed off.
+(`$FLOW_HOME`, ASAP7 platform), Yosys with its built-in slang front end and
+ABC, Verilator, Icarus Verilog, SBY, KLayout, rsync, patch and the
+`signoff` command, which is the project's sign-off. Only `SIGNOFF PASS`
+from `signoff run` on a revision's configuration counts as signed off.
 
 ## Building and testing
 
@@ -81,9 +106,11 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run signoff/hosho_ipp.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement and the scan stitch, `signoff run --early`
-on that database, and `scripts/check_floorplan.tcl`. On a fresh clone of
-commit 550de7d with an empty HOME it passed in about 16 minutes. Other
+the patched benches of both ECO revisions (`--only design,bench` on
+`signoff/hosho_ipp_eco1.toml` and `signoff/hosho_ipp_eco2.toml`), the flow
+through global placement and the scan stitch, `signoff run --early` on
+that database, and `scripts/check_floorplan.tcl`. On a fresh clone of
+commit 5ca4cef with an empty HOME it passed in 13 minutes 51 seconds. Other
 targets:
 
 | Target | Does |
@@ -93,39 +120,53 @@ targets:
 | `make tree cts` | clock tree, scan order on the tree, post-tree repair |
 | `make grt route eco-timing` | global route with repair, detailed route, timing ECO |
 | `make finish gds` | fill, final database, SPEF, reports, GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make eco1`, `make eco2` | an ECO revision: patched sources, their synthesis, the netlist patch on the routed database, fill and GDS |
+| `make eco1-signoff`, `make eco2-signoff` | scan shift simulation and sign-off of a revision |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, mode SDCs and chain table of every revision |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make scan-sim` | shift through every scan chain of a netlist |
-| `make signoff` | everything above, the three own checks on the final database, then the whole sign-off run |
+| `make macro-edges` | macro clock edges per frame on the line-rate workload |
+| `make proof` | the configuration-read proof (outside CI, up to an hour) |
+| `make signoff` | the base to GDS, the own checks on its final database, its whole sign-off run, then both ECO revisions and their sign-off |
 
 Stages are redone when the content of their inputs changes. `build/` may be
-a link to a cache folder. From a clean checkout the flow to GDS takes about
-two and a half hours on this machine.
+a link to a cache folder. From a clean checkout the base flow to GDS took
+1 hour 22 minutes at `THREADS=4` (run 10), and a whole sign-off run about
+30 minutes. Each ECO revision takes about half an hour to GDS.
 
-Own checks for what the command does not measure, run on the final
-database of run 09: `make scan-sim` (16 chains, 966 to 1,022 flops, `SCAN
-PASS`), `make xcheck` (`XCHECK PASS` for both reset orders) and
+The own checks cover what the command does not measure. On the final base
+database of run 10 they gave `SCAN PASS` (16 chains, 966 to 1,022 flops),
+`XCHECK PASS` for both reset orders, `MACRO EDGES PASS` (one write and one
+read edge per frame at each FIFO macro) and 0 failed items in
 `scripts/check_floorplan.tcl` (utilization, aspect, pin sides, macro
 orientation and channels, M7 holds, layers of every routed wire, SLVT
-share, chains: 0 failed). The design is one flat level, so there
-is no flat timing across a hierarchy to check. The sign-off command itself
-was run directly; the whole `make signoff` sequence has not been run in
-one go. `make handoff` was run on the same database and wrote
-the GDS, LEF, SS and FF Liberty views, netlist, SPEF and SDC. The kit has
-one set of extraction rules, so both SPEF files hold the same extraction.
+share, chains, ECO room). The design is one flat level, so there is no
+flat timing across a hierarchy to check. The kit has one set of
+extraction rules, so both SPEF files hold the same extraction.
 
 ## Known weaknesses
 
 These were found by tests, by probes or by reasoning, and stay open:
 
+* Setup at SS is met by only 6.3 ps in the base revision (run 10). The
+  worst path ends on the enable of a FIFO read clock gate, whose ICGx8DC
+  asks 106 ps of setup, and the core port skew is 48.3 ps against its
+  50 ps limit.
 * The header FIFO macro's `wmask_in` polarity is not stated in its views.
   We drive it high as a write enable for every bit, and our model assumes
   the same, so the bench cannot catch the opposite polarity.
-* Two mutants survive (`config_read` inverted in dispatch, and the lane
-  grant's round-robin pointer held). We believe both are equivalent at the
-  pins: the first only moves when a value that cannot change during the
-  drain is captured, the second only changes which free lane takes a
-  header.
+* Three mutants survive in run 10. Mutant 107 (`config_read` inverted in
+  dispatch) changes a register that is only read when its value cannot
+  differ; the SBY proof in `tests/proofs` stopped undecided at PDR frame
+  15 after 25 minutes, so it is not shown equivalent. Mutant 109 (the lane
+  grant's round-robin pointer held) only moves results in time, by up to
+  seven cycles in `test=random`, within every order, latency and interval
+  rule of the specification, so no test of ours can tell it apart.
+  Mutant 9 (a FIFO macro's `wen_in` stuck high) changes nothing visible,
+  because the same enable opens that macro's write clock.
+* Verilator gives the macro models' X a random fixed value, so the bench
+  with X-driving models shows that no consumer relies on held read data,
+  not four-state behaviour.
 * The bench judges `FIFO_FULL` and `LOST` loosely during random traffic,
   because it cannot see the FIFO. Only the four stalls from an empty block
   in `test=overflow` check the exact boundary (162 frames).
@@ -134,27 +175,20 @@ These were found by tests, by probes or by reasoning, and stay open:
 * A configuration read that returns `0xFFFF` looks like a rejected packet.
   The `rejected` counter tells them apart.
 * A walk that ends on `NO_TRANSITION` frees its context one rotation (3
-  cycles) later than an accepting walk.
+  cycles) later than an accepting walk, and still reads one graph state
+  that it does not use. In `eco1` a truncated walk does the same.
 * The clock-domain crossing check cannot see inside the FIFO macros, so the
   header words that cross there rest on the bench. Two crossing entries
   name the Gray pointers' top bits by the names synthesis gives them after
   merging them with the binary count.
-* The macros' clock pins toggle every cycle whether or not they are read
-  or written, which is most of the block's power in the kit's Liberty.
-  Gating them would need an RTL change after freeze.
-* Clock-gate enables get about 150 ps less than a register path, because
-  the gates sit on a tree of their own ahead of their registers. The worst
-  setup path ends on such an enable.
-* Timing slack moves by up to 15 ps between global route and extraction
-  on the macros' data pins, so the flow keeps a timing ECO stage after
-  routing. Its tree-leaf split has not yet been exercised: no leaf was
-  over its threshold in run 09.
-* The placement stage does not apply the platform's don't-use list, so its
-  repair used HB3xp67 as port buffers and 12 NOR2xp33 cells, which the
-  later stages avoid.
+* Timing slack moves by up to 5 ps between global route and extraction
+  on the macros' data pins (hold +10.5 ps at global route, +6.1 ps
+  extracted in run 10), so the flow keeps a timing ECO stage after
+  routing. Its first clock-leaf split (run 10) named its net like its
+  buffer, which stopped every netlist reader until it was renamed.
+* The ECO bench cases come in the same patches as the ECO RTL and were not
+  written apart from it.
 * The design is about 60,000 instances against the 50,000 first planned.
-* Placement leaves only one site of padding on dispatch, classifier and
-  lane stage C registers for the ECO cells.
 * The Gray pointer logic of the header FIFO and the descriptor queue, and
   the round-robin pick of the classifier and dispatch, are written twice.
   Each pair could become one module, which would need the RTL and its
