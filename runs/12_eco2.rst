@@ -75,4 +75,25 @@ ECO stage does, was not run.
 Verdict
 -------
 
-VERDICT_ECO2
+The first sign-off run ended in ``SIGNOFF FAIL``, because the clock and
+electrical slew misses were not yet listed. Both were added to
+``signoff/pending`` with their cause, and ``make eco2-signoff
+SIGNOFF_ARGS=--record`` was run again::
+
+   OPEN  electrical   7 of 13 items passed
+           slew/func/SS: 68 pins over; worst g_lane[2].u_lane/tag_c[0]$_DFF_P_/SE 1.557 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+           setup/func/SS: -0.1106 ns, u_dispatch/header[129]$_DFF_P_/QN to u_config/trust[4]$_SDFFE_PP0P_/D;
+           83 of 33205 endpoints miss
+   OPEN  clocks       14 of 16 items passed
+           slew/func/TT: 61.028 ps (at most 60), u_config/trust[5]$_SDFFE_PP0P_/CLK; 5 of 15788 pins over
+   OPEN  goals        4 of 5 items passed
+           cells_added: 306 (at most 150)
+   SIGNOFF OPEN hosho_ipp_eco2 (not signed off): 26 passed; open: slack, clocks, electrical, goals
+
+Equivalence, the frozen check, LVS, DRC, the drop (1.55% / 1.77%), hold
+(+5.1 ps at FF), the patched bench with 100% coverage and the mutants all
+pass. ``eco2`` is not signed off. Its next steps are a leaner carrier for
+the outer tag, buffered scan enable and clock leaf connections for the new
+flops, and a timing repair on the routed revision. Only one architecture
+was tried, so the cell limit is not yet a miss after three attempts.

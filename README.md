@@ -134,6 +134,13 @@ a link to a cache folder. From a clean checkout the base flow to GDS took
 1 hour 22 minutes at `THREADS=4` (run 10), and a whole sign-off run about
 30 minutes. Each ECO revision takes about half an hour to GDS.
 
+The clean `make signoff` of run 10 was made at a47a7f2, before the ECO
+revisions joined that target. They were built and signed off with `make
+eco1`, `make eco2` and their `-signoff` targets in the working build, on
+the database of run 10, so one `make signoff` over all three revisions
+from a clean checkout has not been run yet. `make handoff` was run on the
+same build and wrote the views of all three revisions.
+
 The own checks cover what the command does not measure. On the final base
 database of run 10 they gave `SCAN PASS` (16 chains, 966 to 1,022 flops),
 `XCHECK PASS` for both reset orders, `MACRO EDGES PASS` (one write and one
