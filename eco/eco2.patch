@@ -74,7 +74,17 @@
        .busy(lane_busy[lane])
      );
    end
-@@ -236,6 +239,7 @@
+@@ -224,6 +227,9 @@
+   logic classifier_done;
+   logic [4:0] classifier_ticket;
+   logic [15:0] classifier_word;
++  logic [15:0] classified_word;
++  logic pcp_select;
++  logic [2:0] pcp_priority;
+ 
+   ipp_classifier #(
+     .LANES(LANES)
+@@ -236,6 +242,7 @@
      .result_port(result_port),
      .result_status(result_status),
      .result_key(result_key),
@@ -82,15 +92,34 @@
      .rule_value(rule_value),
      .rule_mask(rule_mask),
      .rule_priority(rule_priority),
-@@ -243,6 +247,7 @@
+@@ -243,11 +250,16 @@
      .rule_valid(rule_valid),
      .default_priority(default_priority),
      .default_drop_class(default_drop_class),
 +    .trust(trust),
      .done_valid(classifier_done),
      .done_ticket(classifier_ticket),
-     .done_word(classifier_word)
-@@ -290,6 +295,7 @@
+-    .done_word(classifier_word)
++    .done_word(classified_word),
++    .pcp_select(pcp_select),
++    .pcp_priority(pcp_priority)
+   );
+ 
++  assign classifier_word = pcp_select ? {classified_word[15:3], pcp_priority} : classified_word;
++
+   // SEQUENCER
+   ipp_sequencer u_sequencer (
+     .clk(clk_core),
+@@ -281,7 +293,7 @@
+     .config_index(config_index),
+     .config_slice(config_slice),
+     .config_data(config_data),
+-    .config_read_data(config_read_data),
++    .read_answer(config_read_data),
+     .parse_enable(parse_enable),
+     .rule_value(rule_value),
+     .rule_mask(rule_mask),
+@@ -290,6 +302,7 @@
      .rule_valid(rule_valid),
      .default_priority(default_priority),
      .default_drop_class(default_drop_class),
@@ -108,7 +137,7 @@
  
    input  logic [RULES-1:0][47:0] rule_value,
    input  logic [RULES-1:0][47:0] rule_mask,
-@@ -21,6 +22,7 @@
+@@ -21,10 +22,13 @@
    input  logic [RULES-1:0] rule_valid,
    input  logic [PORTS-1:0][2:0] default_priority,
    input  logic [PORTS-1:0][1:0] default_drop_class,
@@ -116,7 +145,14 @@
  
    output logic done_valid,
    output logic [4:0] done_ticket,
-@@ -69,20 +71,32 @@
+-  output logic [15:0] done_word
++  output logic [15:0] done_word,
++  output logic pcp_select,              // done_word takes pcp_priority
++  output logic [2:0] pcp_priority
+ );
+ 
+   // LANE ARBITER
+@@ -69,17 +73,20 @@
    logic [2:0] take_port;
    logic [1:0] take_status;
    logic [47:0] take_key;
@@ -137,45 +173,49 @@
      end
    end
  
-+  // No-match priority
-+  // The port default or the trusted PCP is picked in this stage, so that
-+  // only the chosen three bits are registered for stage 2.
-+  logic trusted_pcp;
-+  logic [2:0] fallback_priority;
-+
-+  assign trusted_pcp = (take_status == WALK_ACCEPT) & take_tag[3] & trust[take_port];
-+  assign fallback_priority = trusted_pcp ? take_tag[2:0] : default_priority[take_port];
-+
-   // STAGE 1: RULE COMPARE
-   logic [RULES-1:0] rule_hit;
- 
-@@ -95,6 +109,7 @@
+@@ -95,6 +102,7 @@
    logic [2:0] match_port;
    logic [1:0] match_status;
    logic [RULES-1:0] match_vector;
-+  logic [2:0] match_fallback;         // priority when no rule matches
++  logic [3:0] match_tag;              // outer tag present, PCP
  
    always_ff @(posedge clk) begin
      if (rst)
-@@ -109,6 +124,7 @@
-       match_port <= take_port;
-       match_status <= take_status;
-       match_vector <= rule_hit;
-+      match_fallback <= fallback_priority;
+@@ -112,6 +120,12 @@
      end
    end
  
-@@ -143,7 +159,7 @@
-     endcase
-   end
++  // The tag is loaded in every cycle, since stage 2 reads it only behind
++  // match_valid.
++  always_ff @(posedge clk) begin
++    match_tag <= take_tag;
++  end
++
+   // STAGE 2: RESULT WORD
+   logic [3:0] first_rule;
+   logic matched;
+@@ -150,4 +164,10 @@
+   assign done_ticket = match_ticket;
+   assign done_word = {1'b0, match_port, source, by_rule ? first_rule : 4'd0, drop_class_out, priority_out};
  
--  assign priority_out = by_rule ? rule_priority[first_rule] : default_priority[match_port];
-+  assign priority_out = by_rule ? rule_priority[first_rule] : match_fallback;
-   assign drop_class_out = by_rule ? rule_drop_class[first_rule] : default_drop_class[match_port];
- 
-   assign done_valid = match_valid;
++  // PCP TRUST
++  // The PCP replaces the priority of a trusted walk that no rule matched.
++  // The replacement is made outside this unit.
++  assign pcp_select = (match_status == WALK_ACCEPT) & ~matched & match_tag[3] & trust[match_port];
++  assign pcp_priority = match_tag[2:0];
++
+ endmodule
 --- a/rtl/ipp_config.sv
 +++ b/rtl/ipp_config.sv
+@@ -12,7 +12,7 @@
+   input  logic [3:0] config_index,
+   input  logic [7:0] config_slice,
+   input  logic [101:0] config_data,
+-  output logic [15:0] config_read_data, // valid the cycle after config_read
++  output logic [15:0] read_answer,      // valid the cycle after config_read
+ 
+   output logic parse_enable,
+   output logic [RULES-1:0][47:0] rule_value,
 @@ -22,6 +22,7 @@
    output logic [RULES-1:0] rule_valid,
    output logic [PORTS-1:0][2:0] default_priority,
@@ -196,15 +236,28 @@
        end
      end
    end
-@@ -137,7 +140,7 @@
-   always_comb begin
-     case (config_target)
-       TARGET_RULE[2:0]: read_slice = rule_slice;
--      TARGET_PORT_DEFAULT[2:0]: read_slice = first_slice ? {11'd0, default_drop_class[config_index[2:0]], default_priority[config_index[2:0]]} : 16'd0;
-+      TARGET_PORT_DEFAULT[2:0]: read_slice = first_slice ? {10'd0, trust[config_index[2:0]], default_drop_class[config_index[2:0]], default_priority[config_index[2:0]]} : 16'd0;
-       TARGET_CONTROL[2:0]: read_slice = first_slice ? {15'd0, parse_enable} : 16'd0;
-       default: read_slice = counter_slice;
+@@ -143,9 +146,21 @@
      endcase
+   end
+ 
++  logic [15:0] config_read_data;
++  logic trust_read_data;
++
+   always_ff @(posedge clk) begin
+     if (config_read)
+       config_read_data <= read_slice;
+   end
+ 
++  // The trust bit has a register of its own beside the read slice, and joins
++  // the answer after both.
++  always_ff @(posedge clk) begin
++    if (config_read)
++      trust_read_data <= (config_target == TARGET_PORT_DEFAULT[2:0]) & first_slice & trust[config_index[2:0]];
++  end
++
++  assign read_answer = config_read_data | {10'd0, trust_read_data, 5'd0};
++
+ endmodule
 --- a/rtl/ipp_lane.sv
 +++ b/rtl/ipp_lane.sv
 @@ -22,6 +22,7 @@
@@ -215,7 +268,7 @@
    output logic busy
  );
  
-@@ -200,6 +201,15 @@
+@@ -201,6 +202,15 @@
      end
    end
  
@@ -231,7 +284,7 @@
    logic [TRANSITION_FIELD_BITS-1:0] transitions_c;
    logic [5:0] default_next_c;
    logic default_valid_c;
-@@ -208,6 +218,7 @@
+@@ -209,6 +219,7 @@
    logic [6:0] length_low_c;
    logic length_high_c;        // shifted byte alone is 128 or more
    logic [6:0] length_add_c;
@@ -239,7 +292,7 @@
  
    always_ff @(posedge clk) begin
      transitions_c <= transitions_b;
-@@ -218,6 +229,7 @@
+@@ -219,6 +230,7 @@
      length_low_c <= length_shifted[6:0];
      length_high_c <= |length_shifted[10:7];
      length_add_c <= length_add_b;
@@ -247,7 +300,7 @@
    end
  
    // STAGE C
-@@ -350,6 +362,8 @@
+@@ -351,6 +363,8 @@
    result_t head_entry;
    result_t tail_entry;
    result_t push_entry;
@@ -256,7 +309,7 @@
    logic head_valid;
    logic tail_valid;
    logic offer;
-@@ -371,11 +385,14 @@
+@@ -372,11 +386,14 @@
    always_ff @(posedge clk) begin
      if (pop & tail_valid) begin
        head_entry <= tail_entry;
@@ -271,7 +324,7 @@
      end
    end
  
-@@ -393,6 +410,7 @@
+@@ -394,6 +411,7 @@
    assign result_port = head_entry.port;
    assign result_status = head_entry.status;
    assign result_key = head_entry.class_key;
@@ -312,7 +365,7 @@
        TARGET_CONTROL: data[0] = word[0];
        default:        data = word;
      endcase
-@@ -1678,6 +1679,95 @@
+@@ -1686,6 +1687,95 @@
        send(maker.six_state(rng.range(0, 7)));
    endtask
  
@@ -408,7 +461,7 @@
    task automatic test_config();
      rule_t rule;
      port_default_t entry;
-@@ -1694,6 +1784,7 @@
+@@ -1702,6 +1792,7 @@
  
      configure();
      data_frames(4);
@@ -416,7 +469,7 @@
  
      // Write then read of each target, with data frames between
      rule = make_rule(16'd8080, 16'h1234, 16'h0800, 16'hFFFF, 16'h0000, 16'hFFFF, 6, 3, 1);
-@@ -1701,7 +1792,7 @@
+@@ -1709,7 +1800,7 @@
      for (int s = 0; s < 8; s++)
        read_word(TARGET_RULE, 13, s);
      data_frames(3);
@@ -425,7 +478,7 @@
      write_word(TARGET_DEFAULT, 6, 256'(entry));
      read_word(TARGET_DEFAULT, 6, 0);
      read_word(TARGET_DEFAULT, 6, 1);
-@@ -1739,7 +1830,7 @@
+@@ -1747,7 +1838,7 @@
        line_rate(21 * 4, TRAFFIC_SIX_STATE);
      join
      write_word(TARGET_RULE, 7, 256'(make_rule(16'd0, 16'h0000, 16'h0800, 16'h0000, 16'h0000, 16'hFFFF, 0, 2, 1)));
@@ -434,7 +487,7 @@
      state = graph_state(S_TCP_DST, rng);
      state.field_offset = 6'd0;
      write_word(TARGET_STATE, S_TCP_DST, 256'(state));
-@@ -1789,7 +1880,7 @@
+@@ -1797,7 +1888,7 @@
      wait_outstanding(FULL_CERTAIN + 2);
      rule = make_rule(16'd7, 16'h0000, 16'h0000, 16'hFFFF, 16'h0000, 16'h0000, 1, 1, 1);
      write_word(TARGET_RULE, 9, 256'(rule), 1);

@@ -5,10 +5,14 @@
 # scripts and databases are left as they are.
 ECO_REVISIONS := $(sort $(patsubst eco/%.patch,%,$(wildcard eco/eco*.patch)))
 
+# eco1's patch comes from ABC's runeco. eco2's RTL puts the change behind
+# unit ports, so the patched cones copied up to the frozen nets are smaller.
 ECO_PATCHES_eco1 := eco/eco1.patch
 ECO_FROM_eco1 := build/$(DESIGN)
+ECO_METHODS_eco1 := runeco
 ECO_PATCHES_eco2 := eco/eco1.patch eco/eco2.patch
 ECO_FROM_eco2 := build/$(DESIGN)_eco1
+ECO_METHODS_eco2 := cone
 
 ECO_MACRO_LIBERTY := $(addprefix $(ROUTE_PLATFORM)/lib/NLDM/,fakeram7_64x256.lib fakeregfile_64x64.lib)
 ECO_LIBERTY := $(SCAN_LIBERTY) $(ECO_MACRO_LIBERTY)
@@ -101,6 +105,7 @@ $$(ECO_BUILD_$(1))/eco_patch.tcl: $$(ECO_BUILD_$(1))/frozen.json $$(ECO_BUILD_$(
 		--prefix $(1) \
 		--work $$(ECO_BUILD_$(1))/eco_problems \
 		--jobs $$(THREADS) \
+		--methods $$(ECO_METHODS_$(1)) \
 		--out $$@.new | tee $$(ECO_BUILD_$(1))/eco_patch.log
 	mv $$@.new $$@
 

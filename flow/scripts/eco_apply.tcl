@@ -127,7 +127,6 @@ foreach line $lines {
       }
       set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
       [$flop findITerm QN] connect [new_net $net_name]
-      [$flop findITerm SE] connect [$block findNet scan_en]
       lappend new_insts $flop
       lappend registers $flop
     }
@@ -190,9 +189,18 @@ foreach action $actions {
     }
     release {
       # The target net keeps its loads and its wires, and gets a new driver.
+      # A scan input on it keeps the old value, since the patch is proved
+      # against the netlist before scan.
       set iterm [[$block findInst $name] findITerm $pin]
       $iterm disconnect
       lappend touched [$net getName]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+          $load disconnect
+          $load connect [old_net $name $pin]
+          lappend touched [[old_net $name $pin] getName]
+        }
+      }
       if {[dict exists $old_nets $name/$pin]} {
         $iterm connect [dict get $old_nets $name/$pin]
         lappend touched [[dict get $old_nets $name/$pin] getName]
@@ -396,17 +404,22 @@ proc next_scan_input {iterm} {
   return NULL
 }
 
+# A leaf takes at most two new registers while another leaf of the same
+# gate is free, so that its slew stays as the tree was built.
 set inserted {}
+set joined [dict create]
 foreach entry $clocks {
   lassign $entry flop root
   set best ""
   foreach leaf [leaf_nets $root] {
+    set count [expr {[dict exists $joined [$leaf getName]] ? [dict get $joined [$leaf getName]] : 0}]
     foreach iterm [$leaf getITerms] {
       set other [$iterm getInst]
       if {[$iterm isInputSignal] && [string match SDF* [[$other getMaster] getName]] &&
           [lsearch -exact $registers $other] < 0} {
-        set gap [distance $flop $other]
-        if {$best eq "" || $gap < [lindex $best 0]} {
+        set gap [list [expr {$count >= 2}] [distance $flop $other]]
+        if {$best eq "" || [lindex $gap 0] < [lindex $best 0 0] ||
+            ([lindex $gap 0] == [lindex $best 0 0] && [lindex $gap 1] < [lindex $best 0 1])} {
           set best [list $gap $leaf $other]
         }
       }
@@ -416,6 +429,7 @@ foreach entry $clocks {
     error "no register under [$root getName] for [$flop getName]"
   }
   [$flop findITerm CLK] connect [lindex $best 1]
+  dict incr joined [[lindex $best 1] getName]
   lappend touched [[lindex $best 1] getName]
 
   # SCAN CHAIN
@@ -437,6 +451,11 @@ foreach entry $clocks {
         $load disconnect
         $load connect [[$flop findITerm QN] getNet]
         [$flop findITerm SI] connect $output
+        # The scan enable comes from the neighbour's own branch of the
+        # scan_en tree, which is sized for a few more loads.
+        set enable [[$neighbour findITerm SE] getNet]
+        [$flop findITerm SE] connect $enable
+        lappend touched [$enable getName]
         lappend touched [$output getName] [[[$flop findITerm QN] getNet] getName]
         lappend inserted [list [$neighbour getName] [$flop getName]]
         set done 1
@@ -482,6 +501,11 @@ foreach row $rows {
   incr position
 }
 close $file
+foreach flop $registers {
+  if {[[$flop findITerm SE] getNet] eq "NULL"} {
+    error "[$flop getName] has no scan enable"
+  }
+}
 puts "eco: [llength $inserted] registers put into scan chains"
 
 # PATCH TIMING

@@ -400,7 +400,7 @@ def rectification_points(frozen, patched, cones, changed, old_points, new_points
         gates, bits = cones.fanout(bit, 3000)
         if gates is None:
             continue
-        reached = [point for b in bits for point in endpoint_at.get(b, [])]
+        reached = [point for b in bits for point in endpoint_at.get(b, []) if point in wanted]
         covered = tuple(sorted(point for point in reached if point in changed))
         if not covered:
             continue
@@ -440,6 +440,8 @@ def rectification_points(frozen, patched, cones, changed, old_points, new_points
 def formal_differences(frozen, patched, pairs, folder):
     """Labels of the (label, frozen net, patched net) pairs that ABC cannot prove equal.
 
+    A pair with a fourth item that is true is proved complementary instead.
+
     Random patterns miss a change that shows only on a rare input, such as
     a path behind a 16-rule compare, so every pair is proved."""
     os.makedirs(folder, exist_ok=True)
@@ -448,10 +450,14 @@ def formal_differences(frozen, patched, pairs, folder):
     frozen_writer = Writer(frozen, "w", inputs, lines, set())
     patched_writer = Writer(patched, "v", inputs, lines, set())
     outputs = []
-    for label, old_bit, new_bit in pairs:
+    inverted = set()
+    for label, old_bit, new_bit, *rest in pairs:
         old = frozen_writer.net(old_bit)
         new = patched_writer.net(new_bit)
-        if old != new:
+        if rest and rest[0]:
+            inverted.add(f"d{len(outputs)}")
+            outputs.append((f"d{len(outputs)}", old, new, label))
+        elif old != new:
             outputs.append((f"d{len(outputs)}", old, new, label))
     tables = {"and": "11 1", "or": "1- 1\n-1 1", "xor": "10 1\n01 1", "not": "0 1", "buf": "1 1"}
     with open(f"{folder}/miter.blif", "w") as file:
@@ -464,7 +470,10 @@ def formal_differences(frozen, patched, pairs, folder):
             out, *ins = [argument.strip() for argument in arguments.split(",")]
             file.write(f".names {' '.join(ins)} {out}\n{tables[kind]}\n")
         for name, old, new, point in outputs:
-            file.write(f".names {old} {new} {name}\n10 1\n01 1\n")
+            if name in inverted:
+                file.write(f".names {old} {new} {name}\n11 1\n00 1\n")
+            else:
+                file.write(f".names {old} {new} {name}\n10 1\n01 1\n")
         file.write(".end\n")
     subprocess.run(["yosys-abc", "-c", "read_blif miter.blif; strash; &get -n; &fraig -x; &put; write_blif proved.blif"],
                    cwd=folder, stdout=open(f"{folder}/miter.log", "w"), stderr=subprocess.STDOUT, check=True)
@@ -627,6 +636,155 @@ def solve(job):
     return folder, mapped, f"{len(mapped['cells'])} cells"
 
 
+# CONE PROBLEM
+def cone_problem(folder, frozen, patched, net_pairs, endpoints, new_points, rejected):
+    """The patched cones of the targets as a patch module, cut at nets that the frozen netlist has.
+
+    A patched net is taken from the frozen netlist when a net there has the
+    same random-pattern signature, or its complement, outside the fan-out of
+    the nets that get a new driver. A net that equals the old function of
+    one of those is read from its old driver. The whole patch is proved
+    afterwards, so a signature that matches by chance is caught there."""
+    os.makedirs(folder, exist_ok=True)
+    cones = Cones(frozen)
+    redriven = [bit for bit, _ in net_pairs]
+    banned = set()
+    for bit in redriven:
+        gates, bits = cones.fanout(bit, len(frozen.cells))
+        banned |= bits
+    old_by_signature = {}
+    for bit in redriven:
+        old_by_signature.setdefault(frozen.signature[bit], bit)
+    guard = 8
+    by_signature = defaultdict(list)
+    for bit, signature in frozen.signature.items():
+        if bit not in banned and guard <= bin(signature).count("1") <= frozen.width - guard:
+            by_signature[signature].append(bit)
+
+    def scope_of_bit(design, bit):
+        name = design.driver.get(bit, ("", ""))[0]
+        return scope_of(name) if name else ""
+
+    def find(bit):
+        signature = patched.signature[bit]
+        for inverted, wanted in ((False, signature), (True, frozen.all ^ signature)):
+            old = old_by_signature.get(wanted)
+            if old is not None and (bit, old) not in rejected:
+                return ("old", old), inverted
+        here = scope_of_bit(patched, bit)
+        for inverted, wanted in ((False, signature), (True, frozen.all ^ signature)):
+            candidates = [old for old in by_signature.get(wanted, []) if (bit, old) not in rejected]
+            if candidates:
+                near = [old for old in candidates if scope_of_bit(frozen, old) == here]
+                return ("frozen", (near or candidates)[0]), inverted
+        return None, False
+
+    support = {}
+    lines = []
+    wires = set()
+    names = {}
+    keys = {}
+    copied = set()
+    cuts = []
+
+    def input_name(reference):
+        kind, value = reference
+        name = {"frozen": "w", "old": "u"}[kind] + str(value)
+        support[name] = (kind, value)
+        return name
+
+    def net(bit):
+        if isinstance(bit, str):
+            return "c1" if bit == "1" else "c0"
+        if bit in names:
+            return names[bit]
+        name, pin = patched.driver.get(bit, ("", None))
+        if pin is None:
+            return "c0"
+        reference, inverted = find(bit)
+        if reference is None and (name == "" or patched.kind[name] != "logic"):
+            key = key_of(patched, ("free", name, pin))
+            if key not in keys:
+                keys[key] = f"i{len(keys)}"
+                support[keys[key]] = key
+            names[bit] = keys[key]
+            return names[bit]
+        if reference is not None:
+            cuts.append((bit, reference, inverted))
+            source = input_name(reference)
+            if inverted:
+                wire = f"n{bit}"
+                wires.add(wire)
+                lines.append(f"not ( {wire} , {source} );")
+                source = wire
+            names[bit] = source
+            return source
+        copied.add(name)
+        cell = patched.cells[name]
+        wire = f"v{bit}"
+        names[bit] = wire
+        wires.add(wire)
+        arguments = {p: net(b[0]) for p, b in cell["connections"].items() if cell["port_directions"][p] == "input"}
+        code = patched.functions[FLAVOUR.sub("", cell["type"])][pin]
+        count = [0]
+
+        def gate(node):
+            if isinstance(node, ast.Name):
+                return "c1" if node.id == "ALL" else arguments[node.id]
+            if isinstance(node, ast.Constant):
+                return "c0"
+            out = f"{wire}_{count[0]}"
+            count[0] += 1
+            wires.add(out)
+            if isinstance(node, ast.UnaryOp):
+                lines.append(f"not ( {out} , {gate(node.operand)} );")
+            else:
+                kind = {ast.BitAnd: "and", ast.BitOr: "or", ast.BitXor: "xor"}[type(node.op)]
+                lines.append(f"{kind} ( {out} , {gate(node.left)} , {gate(node.right)} );")
+            return out
+
+        lines.append(f"buf ( {wire} , {gate(ast.parse(code, mode='eval').body)} );")
+        return wire
+
+    targets = {}
+    outputs = []
+    for frozen_bit, patched_bit in net_pairs:
+        out = f"t_{len(targets)}"
+        targets[out] = ("net", frozen_bit)
+        outputs.append(f"buf ( {out} , {net(patched_bit)} );")
+    for point in endpoints:
+        out = f"t_{len(targets)}"
+        targets[out] = ("endpoint", point)
+        outputs.append(f"buf ( {out} , {net(new_points[point])} );")
+    ports = ["c0", "c1"] + sorted(support)
+    with open(f"{folder}/patch.v", "w") as file:
+        file.write(f"module patch ( {', '.join(ports + list(targets))} );\n")
+        file.write(f"  input {', '.join(ports)};\n")
+        file.write(f"  output {', '.join(targets)};\n")
+        if wires:
+            file.write(f"  wire {', '.join(sorted(wires))};\n")
+        for line in lines + outputs:
+            file.write(f"  {line}\n")
+        file.write("endmodule\n")
+    return targets, support, len(copied), cuts
+
+
+def map_patch(folder, scripts, timeout):
+    """The patch module mapped by each script, the smallest kept."""
+    best = None
+    for number, script in enumerate(scripts):
+        log = f"map{number}.log"
+        try:
+            subprocess.run(["yosys", "-q", "-l", log, "-s", os.path.abspath(script)], cwd=folder,
+                           stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=timeout, check=True)
+        except (subprocess.TimeoutExpired, subprocess.CalledProcessError):
+            continue
+        mapped = json.load(open(f"{folder}/patch_mapped.json"))["modules"]["patch"]
+        if best is None or len(mapped["cells"]) < len(best["cells"]):
+            best = mapped
+    return best
+
+
 # CONE COPY
 def cone_copy(frozen, patched, points, new_points, by_signature, references, prefix, counter):
     """The patched netlist's cone of each changed endpoint, stopped at nets the frozen one has."""
@@ -676,7 +834,9 @@ def main():
     parser.add_argument("--patterns", type=int, default=4096)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--methods", default="runeco", help="patch sources, runeco and cone, comma-separated")
     options = parser.parse_args()
+    methods = options.methods.split(",")
 
     functions, stateful = read_liberty(options.liberty)
     frozen_top = read_top(options.frozen)
@@ -733,6 +893,16 @@ def main():
         file.write("hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L\n")
         file.write("write_json patch_mapped.json\n")
 
+    # A copied cone is mapped again for area as well.
+    area_scripts = []
+    for number, script in enumerate(("strash; dch -f; amap; topo", "strash; dch -f; map -a; topo")):
+        area_script = f"{options.work}/map_area{number}.ys"
+        text = open(map_script).read()
+        text = text.replace(f"abc {liberty}", f"abc -script +{script.replace(' ', ',')} {liberty}")
+        with open(area_script, "w") as file:
+            file.write(text)
+        area_scripts.append(area_script)
+
     # ECO PROBLEMS
     # All changed endpoints are patched together, because one change can
     # reach registers of several modules. Each variant is a choice of nets
@@ -753,6 +923,8 @@ def main():
               and point_scope(point) in scopes]
     problem_list = [(variant, False) for variant in variants]
     problem_list += [(variant, True) for variant in variants if variant[0]]
+    if "runeco" not in methods:
+        problem_list = []
     for number, (variant, keep) in enumerate(problem_list):
         reached = set(changed) | set(nearby)
         for bit in variant[0]:
@@ -769,6 +941,64 @@ def main():
 
     with ThreadPoolExecutor(options.jobs) as pool:
         results = list(pool.map(solve, jobs))
+
+    # The cone variant patches the nets of the first variant, and copies the
+    # patched cones of those nets and of the endpoints that they leave.
+    if "cone" in methods:
+        nets, endpoints = variants[0]
+        by_bit = {}
+        for name, bit in sorted(frozen.names.items()):
+            if bit in nets and name in patched.names:
+                by_bit.setdefault(bit, patched.names[name])
+        if set(by_bit) != set(nets):
+            nets, endpoints = (), tuple(sorted(changed))
+        # A net whose new value would reach an endpoint that must keep its
+        # old value, such as the register that drives it, is not patched.
+        # The changed endpoints behind it are patched instead.
+        kept = []
+        covered = set()
+        for bit in nets:
+            values = {bit: patched.value(by_bit[bit])}
+            gates, bits = cones.fanout(bit, len(frozen.cells))
+            for gate in sorted(gates, key=lambda gate: max(cones.depth(b) for b in cones.outputs(gate))):
+                cones.evaluate(gate, values)
+            reached = {point for b in bits for point in endpoint_at.get(b, [])}
+            wrong = [point for point in reached if point not in changed
+                     and values.get(old_points[point], frozen.value(old_points[point])) != patched.value(new_points[point])]
+            if wrong:
+                print(f"cone: {'/'.join(frozen.driver[bit])} is not patched, since {wrong[0]} would change")
+            else:
+                kept.append(bit)
+                covered |= reached
+        endpoints = tuple(sorted(point for point in changed if point not in covered))
+        nets = tuple(kept)
+        folder = f"{options.work}/cone"
+        # A net that matched only on the random patterns is proved, and a
+        # match that fails is left out in the next round.
+        rejected = set()
+        for attempt in range(20):
+            targets, support, copied, cuts = cone_problem(folder, frozen, patched,
+                                                          [(bit, by_bit[bit]) for bit in nets], endpoints, new_points,
+                                                          rejected)
+            pairs = [(str(index), reference[1], bit, inverted) for index, (bit, reference, inverted) in enumerate(cuts)]
+            wrong = formal_differences(frozen, patched, pairs, f"{folder}/cuts")
+            print(f"cone: {len(cuts)} nets taken from the frozen netlist, {len(wrong)} not proved")
+            if not wrong:
+                break
+            rejected |= {(cuts[int(label)][0], cuts[int(label)][1][1]) for label in wrong}
+            for label in wrong:
+                bit, reference, inverted = cuts[int(label)]
+                print(f"  {'/'.join(patched.driver[bit])} is not {reference[0]} {'/'.join(frozen.driver[reference[1]])}"
+                      f"{' inverted' if inverted else ''}")
+        else:
+            raise SystemExit("cone: nets still not proved after 20 rounds")
+        mapped = map_patch(folder, [map_script] + area_scripts, options.timeout)
+        if mapped is None:
+            results.append((folder, None, "mapping failed"))
+        else:
+            results.append((folder, mapped, f"{len(mapped['cells'])} cells, {copied} cells copied"))
+        problems[folder] = ((nets, endpoints), targets, support)
+        print(f"cone: {len(nets)} nets and {len(endpoints)} endpoints patched")
     best = None
     for folder, mapped, message in results:
         print(f"{folder}: {message}")
