@@ -34,16 +34,16 @@ hosho_ipp_eco1,wire_length_um,644619
 hosho_ipp_eco2,bench_cycles,3110
 hosho_ipp_eco2,bench_header_interval_cycles,2
 hosho_ipp_eco2,bench_header_latency_cycles,29
-hosho_ipp_eco2,cell_area_um2,10764.5
+hosho_ipp_eco2,cell_area_um2,10758.9
 hosho_ipp_eco2,core_area_um2,33425.8
 hosho_ipp_eco2,die_area_um2,35285
 hosho_ipp_eco2,excepted_endpoints,1076
 hosho_ipp_eco2,exceptions,16
-hosho_ipp_eco2,hold_slack_ns,0.005102
+hosho_ipp_eco2,hold_slack_ns,0.005647
 hosho_ipp_eco2,max_delays_ns,1
 hosho_ipp_eco2,period_ns,1
-hosho_ipp_eco2,power_mw,57.5643
-hosho_ipp_eco2,setup_slack_ns,-0.110598
-hosho_ipp_eco2,synth_cells,59550
-hosho_ipp_eco2,timed_endpoints,66478
-hosho_ipp_eco2,wire_length_um,650976
+hosho_ipp_eco2,power_mw,57.5333
+hosho_ipp_eco2,setup_slack_ns,-0.009255
+hosho_ipp_eco2,synth_cells,59877
+hosho_ipp_eco2,timed_endpoints,66486
+hosho_ipp_eco2,wire_length_um,649395

@@ -160,6 +160,7 @@ foreach line $lines {
 # Nets are kept by name from here on, since the sweep destroys some.
 set candidates {}
 set clocks {}
+set released {}
 foreach action $actions {
   lassign $action kind name pin net other
   switch $kind {
@@ -192,6 +193,7 @@ foreach action $actions {
       # A scan input on it keeps the old value, since the patch is proved
       # against the netlist before scan.
       set iterm [[$block findInst $name] findITerm $pin]
+      lappend released [list $net [[[$block findInst $name] getMaster] getName]]
       $iterm disconnect
       lappend touched [$net getName]
       foreach load [$net getITerms] {
@@ -226,6 +228,27 @@ foreach action $actions {
       } else {
         lappend candidates $name
       }
+    }
+  }
+}
+
+# A patch cell that takes over a net of more than eight loads gets at least
+# twice the smallest drive, in the old driver's flavour. Sizing on placement
+# parasitics left such a driver 9 ps short after the route (run 13).
+foreach entry $released {
+  lassign $entry net old_master
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [llength [$net getITerms]] <= 9} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  regexp {_ASAP7_75t_(\w+)$} $old_master -> flavour
+  if {[regexp {^(\w+)x1_ASAP7_75t_\w+$} $master -> family]} {
+    set stronger [$db findMaster ${family}x2_ASAP7_75t_$flavour]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      puts "eco: [$inst getName] takes over [$net getName] as ${family}x2_ASAP7_75t_$flavour"
     }
   }
 }
