@@ -156,20 +156,21 @@ starts from. Their timing budgets are the same.
      - ``eco1`` plus PCP trust: bit 5 of each port default word is a trust
        bit, and a frame with no rule match on a trusted port takes the
        outer VLAN tag's PCP as its priority
-     - 306 cells added (47 of them scan flops on existing clock-gate
-       leaves and chains) and 42 removed (run 12)
-     - no: over the ECO cell limit and short of setup
+     - 199 cells added (49 of them scan flops on existing clock-gate
+       leaves and chains) and 4 removed (runs 13 and 14)
+     - no: over the ECO cell limit
 
 The ECO revisions' patched specification is in ``eco/``. In ``eco2`` the
-scan chains hold 15,788 flops instead of 15,741, still 966 to 1,022 a
-chain, and the chain table of each revision is written with its views.
+scan chains hold 15,790 flops instead of 15,741, and the chain table of
+each revision is written with its views.
 
 Hand-off views
 --------------
 
 ``make handoff`` collects, for each revision, the GDS, the LEF abstract, a
 Liberty view at SS and at FF (each written in a session with only that
-corner loaded), the netlist, the SPEF per corner, the SDC of each mode and
+corner loaded, and with the input driving cells left out, so that no arc
+carries the clock port's driver), the netlist, the SPEF per corner, the SDC of each mode and
 the scan chain table in ``build/hosho_ipp/handoff``,
 ``build/hosho_ipp_eco1/handoff`` and ``build/hosho_ipp_eco2/handoff``.
 Both SRAM views have typical-only timing, so every figure on a path

@@ -13,7 +13,11 @@ Records: `01 <01_first_synthesis.rst>`_ (synthesis and lane count),
 `10 <10_clean_signoff.rst>`_ (gated macro clocks and FIFO macro grids, first
 ``make signoff`` from a clean checkout),
 `11 <11_eco1.rst>`_ (overrun stop ECO),
-`12 <12_eco2.rst>`_ (PCP trust ECO, over its cell limit).
+`12 <12_eco2.rst>`_ (PCP trust ECO, over its cell limit),
+`13 <13_eco2_unit_ports.rst>`_ (PCP trust behind unit ports, second and
+third attempts at the cell limit),
+`14 <14_clean_three_revisions.rst>`_ (``make signoff`` over all three
+revisions from a clean checkout).
 Sign-off figures of the last recorded run are in ``signoff.csv``.
 
 .. list-table::
@@ -136,4 +140,21 @@ Sign-off figures of the last recorded run are in ``signoff.csv``.
      - 0
      - 0 beyond stock
      - 306 cells added, 42 removed
-
+   * - `13 <13_eco2_unit_ports.rst>`_
+     - 55375d8
+     - ``eco2`` on run 11, sign-off
+     - -9.3 (sign-off)
+     - -70.4 over 13 endpoints
+     - +5.6 at FF
+     - 0
+     - 0 beyond stock
+     - 199 cells added, 4 removed
+   * - `14 <14_clean_three_revisions.rst>`_
+     - 9482aaf
+     - all three revisions from a clean checkout, sign-off
+     - +6.3 base, +6.3 ``eco1``, +5.5 ``eco2`` (sign-off)
+     - 0
+     - +5.5 to +5.6 at FF
+     - 0
+     - 0 beyond stock
+     - ``eco2``: 199 cells added, 4 removed

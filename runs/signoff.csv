@@ -42,8 +42,8 @@ hosho_ipp_eco2,exceptions,16
 hosho_ipp_eco2,hold_slack_ns,0.005647
 hosho_ipp_eco2,max_delays_ns,1
 hosho_ipp_eco2,period_ns,1
-hosho_ipp_eco2,power_mw,57.5333
-hosho_ipp_eco2,setup_slack_ns,-0.009255
+hosho_ipp_eco2,power_mw,57.5334
+hosho_ipp_eco2,setup_slack_ns,0.005534
 hosho_ipp_eco2,synth_cells,59877
 hosho_ipp_eco2,timed_endpoints,66486
-hosho_ipp_eco2,wire_length_um,649395
+hosho_ipp_eco2,wire_length_um,649400

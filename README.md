@@ -24,56 +24,54 @@ There are three revisions: the base, `eco1` (overrun stop, on the base)
 and `eco2` (PCP trust, on `eco1`).
 
 * The base is **signed off**. `make signoff` from a clean checkout ended in
-  `SIGNOFF PASS`, and all own checks passed (run 10, commit a47a7f2).
-  Netlist freeze is declared at a47a7f2 (`doc/plan.rst`).
-* `eco1` is **signed off**. Built on the base database with the ECO
-  scripts of commit 4421539, its `make eco1-signoff` ended in `SIGNOFF
-  PASS`, and its scan shift simulation and macro and grid check passed
-  (run 11).
-* `eco2` is **not signed off**. It adds about 306 instances against the
-  limit of 150, misses setup at SS by about 110 ps, and breaks the slew
-  limits at its new flops (run 12). Each miss is listed below.
+  `SIGNOFF PASS`, and all own checks passed (run 10, commit a47a7f2, and
+  again in run 14). Netlist freeze is declared at a47a7f2
+  (`doc/plan.rst`).
+* `eco1` is **signed off** (runs 11 and 14).
+* `eco2` is **not signed off**. It adds 199 instances against the limit of
+  150, which stands as a miss after three attempts (runs 12 and 13). Every
+  other check passes (run 14).
 
-| Target | Goal | Base (run 10) | eco1 (run 11) | eco2 (run 12) |
+| Target | Goal | Base (run 10) | eco1 (run 11) | eco2 (run 14) |
 |---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +6.3 ps | setup +6.3 ps | **setup -110.6 ps** (open) |
+| core clock | 1.0 GHz at SS, 5% OCV | setup +6.3 ps | setup +6.3 ps | setup +5.5 ps |
 | MAC clock | 781.25 MHz | met | met | met |
-| hold | 0 at SS, TT and FF, both modes | +5.5 ps at FF | +5.5 ps at FF | +5.1 ps at FF |
-| scan shift | 100 MHz | setup +129.2 ps | setup +129.2 ps | setup +129.1 ps |
+| hold | 0 at SS, TT and FF, both modes | +5.5 ps at FF | +5.5 ps at FF | +5.6 ps at FF |
+| scan shift | 100 MHz | setup +129.2 ps | setup +129.2 ps | setup +128.0 ps |
 | header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 |
 | header latency | at most 32 cycles | 29 | 29 | 29 |
 | utilization at floorplan | 46% | 46.02% | same outline | same outline |
 | aspect, die area | 1.4:1, at most 35,300 um2 | 1.401, 35,285 um2 | same | same |
-| SLVT share | at most 28% | 19.2% of 63,552 cells | 19.2% of 63,564 cells | 19.3% of 63,828 cells |
-| size | about 50,000 instances, 11 macros | 59,434 synthesized cells, 11 macros | 59,592 synthesized | 59,550 synthesized |
-| ECO size | at most 150 added, 400 moved | | 16 added, 0 moved | **about 306 added** (open), 0 moved |
+| SLVT share | at most 28% | 19.2% of 63,552 cells | 19.2% of 63,564 cells | 19.2% of 63,759 cells |
+| size | about 50,000 instances, 11 macros | 59,434 synthesized cells, 11 macros | 59,592 synthesized | 59,877 synthesized |
+| ECO size | at most 150 added, 400 moved | | 16 added, 0 moved | **199 added** (miss), 0 moved |
 | M7 holds | every third track | 1,150 of 3,449 tracks | same | same |
 | static IR drop | 2.5% per rail | VDD 1.55%, VSS 1.78% | VDD 1.55%, VSS 1.77% | VDD 1.55%, VSS 1.77% |
-| workload power (TT) | | 58.3 mW | 57.4 mW | 57.6 mW |
+| workload power (TT) | | 58.3 mW | 57.4 mW | 57.5 mW |
 | DRC, LVS, routing | clean | clean | clean | clean |
 | coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 100% lines and branches | 100% lines and branches |
 | sign-off verdict | `SIGNOFF PASS` | PASS | PASS | **OPEN**, not signed off |
 
-Open items, each in `signoff/pending` with its figure:
+The open item, in `signoff/pending` with its figure:
 
-* `eco2` cell count. The PCP trust needs 47 new flops: the outer tag is
-  carried with each frame through the stage C register and the two-entry
-  result buffer of all three lanes, with 8 trust bits and 3 classifier
-  bits. ABC's patch over existing nets adds 259 gates, and an area-mapped
-  patch still 241. Only one architecture was tried.
-* `eco2` setup. The worst path runs from a port-default data bit through
-  the configuration logic's heavily loaded nets into the new trust flops'
-  enables. The ECO stage sizes only its new cells, on placement
-  parasitics, and repairs no timing after its route.
-* `eco2` slew. The 47 new scan flops' scan enable pins see up to 1.56 ns
-  of slew against 0.32 ns, because the ECO stage joins them to the
-  existing `scan_en` net without buffers, and the trust flops' clock pins
-  read 61.0 ps against 60 ps at TT on the port-default gate's leaf.
+* `eco2` cell count. The outer VLAN tag has to ride with each frame
+  through the stage C register and the two-entry result buffer of all
+  three lanes, because a context takes its next frame in the cycle that
+  its result is buffered. That alone is 36 scan flops and their hold
+  logic, and the kit's scan flops have only an inverted output, which
+  costs about 50 inverters across the patch. The three attempts gave 306
+  instances (ABC's runeco on the first RTL, run 12), 199 (the patched cones
+  copied up to proved frozen nets, with the change behind unit ports, run
+  13) and no proved patch (runeco on that RTL, run 13).
 
 ## Release
 
-Release 1.0 is not made yet. `signoff run --release` has not been run on
-any revision, and `eco2` would not pass it with the misses above.
+Release 1.0 is the commit that adds this section, on the databases of run
+14 (commit 9482aaf). `signoff run --release` gave `SIGNOFF PASS` on the
+base (its database of run 10, whose DEF and netlist run 14 rebuilt byte
+for byte) and on `eco1` (the database of run 14's ECO scripts, identical to
+run 11's). `eco2` cannot pass the release bars while its cell count is
+open, so it is delivered with that miss and its figure.
 
 ## Layout of the repository
 
@@ -110,7 +108,7 @@ the patched benches of both ECO revisions (`--only design,bench` on
 `signoff/hosho_ipp_eco1.toml` and `signoff/hosho_ipp_eco2.toml`), the flow
 through global placement and the scan stitch, `signoff run --early` on
 that database, and `scripts/check_floorplan.tcl`. On a fresh clone of
-commit 5ca4cef with an empty HOME it passed in 13 minutes 51 seconds. Other
+commit 9482aaf with an empty HOME it passed in 12 minutes 8 seconds. Other
 targets:
 
 | Target | Does |
@@ -127,19 +125,20 @@ targets:
 | `make scan-sim` | shift through every scan chain of a netlist |
 | `make macro-edges` | macro clock edges per frame on the line-rate workload |
 | `make proof` | the configuration-read proof (outside CI, up to an hour) |
-| `make signoff` | the base to GDS, the own checks on its final database, its whole sign-off run, then both ECO revisions and their sign-off |
+| `make signoff` | the base to GDS, the own checks on its final database, its whole sign-off run beside both ECO revisions, then their sign-off runs |
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a cache folder. From a clean checkout the base flow to GDS took
-1 hour 22 minutes at `THREADS=4` (run 10), and a whole sign-off run about
-30 minutes. Each ECO revision takes about half an hour to GDS.
-
-The clean `make signoff` of run 10 was made at a47a7f2, before the ECO
-revisions joined that target. They were built and signed off with `make
-eco1`, `make eco2` and their `-signoff` targets in the working build, on
-the database of run 10, so one `make signoff` over all three revisions
-from a clean checkout has not been run yet. `make handoff` was run on the
-same build and wrote the views of all three revisions.
+1 hour 22 minutes at `THREADS=4` (run 10), a whole sign-off run about 35
+minutes and each ECO revision about 25 minutes to GDS. `make signoff` runs
+the base's sign-off beside the ECO stages and the two ECO sign-off runs
+beside each other. One `make signoff` over all three
+revisions from a clean checkout of 9482aaf (run 14) took 3 hours: the
+base to GDS in 69 minutes, its sign-off beside both ECO stages, then the
+two ECO sign-off runs. It ended with `SIGNOFF PASS` on the base and on
+`eco1`, `SIGNOFF OPEN` on `eco2` (the cell count alone), and every own
+check passing. `make handoff` was run in the working build, whose
+databases equal run 14's, and wrote the views of all three revisions.
 
 The own checks cover what the command does not measure. On the final base
 database of run 10 they gave `SCAN PASS` (16 chains, 966 to 1,022 flops),
@@ -195,7 +194,16 @@ These were found by tests, by probes or by reasoning, and stay open:
   buffer, which stopped every netlist reader until it was renamed.
 * The ECO bench cases come in the same patches as the ECO RTL and were not
   written apart from it.
+* The ECO patch is proved against the patched netlist before scan. Scan
+  connections of a redriven net and of the new flops rest on the ECO
+  stage's rules and on the scan shift simulation of each revision.
+* The ECO stage sizes its cells on placement parasitics and gives a cell
+  that takes over a net of more than eight loads twice the smallest drive.
+  It has no timing repair after its route, so a patch with a longer new
+  path than `eco2`'s could miss setup there.
 * The design is about 60,000 instances against the 50,000 first planned.
+* `flow/scripts/eco_diff.py` expands a cell's function into gates in two
+  places, for the runeco problem and for the cone copy.
 * The Gray pointer logic of the header FIFO and the descriptor queue, and
   the round-robin pick of the classifier and dispatch, are written twice.
   Each pair could become one module, which would need the RTL and its
