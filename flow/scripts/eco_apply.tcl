@@ -369,7 +369,10 @@ foreach inst $new_insts {
 
 # CLOCK LEAVES
 # A new register takes the leaf net of the nearest register under the same
-# clock gate, so that the tree itself is not changed.
+# clock gate, so that the tree itself is not changed. The leaves come back
+# in the order of their names: a tie in distance goes to the first leaf,
+# and an order of database handles follows memory addresses, which made
+# one rebuild of eco2 pick other leaves for three registers (run 21).
 proc leaf_nets {root} {
   set leaves {}
   set nets [list $root]
@@ -392,7 +395,7 @@ proc leaf_nets {root} {
       }
     }
   }
-  return [lsort -unique $leaves]
+  return [lmap name [lsort -unique [lmap net $leaves {$net getName}]] {[ord::get_db_block] findNet $name}]
 }
 
 proc distance {a b} {
