@@ -230,6 +230,16 @@ Spare cells
    in B's build folder lists each with its cluster and point. The 84
    spare flops are on the scan chains, which hold 15,873 flops in B.
 
+Hold margin
+   B's worst hold slack inside the block is +3.0 ps at FF, on a scan
+   input in capture (sign-off, run 19), against +5.5 ps in the base. The
+   sign-off command's notes on closing (``signoff help closing``, "asap7,
+   at 20,000 cells and more") report hold inside a block 4 to 6 ps worse
+   in flat timing at a top than alone, so a top that times B flat may
+   find misses inside B that its Liberty view does not show. Such a top
+   should time B flat at FF, or B needs a timing ECO with a larger hold
+   margin first; neither was run here.
+
 Hand-off views
 --------------
 

@@ -28,7 +28,12 @@ global route),
 `19 <19_b_closure.rst>`_ (stepping B: full flow, timing ECO, sign-off),
 `20 <20_clean_release.rst>`_ (``make signoff`` over all four
 configurations from a clean checkout, stopped when memory ran out;
-release 1.2).
+release 1.2),
+`21 <21_clean_four.rst>`_ (``make signoff`` over all four configurations
+from a clean checkout, to the end; ``eco2`` rebuilt with other clock
+leaves),
+`22 <22_eco_leaf_order.rst>`_ (the same clean folder at the commit that
+orders the ECO stage's clock leaves by name).
 Sign-off figures of the last recorded run are in ``signoff.csv``.
 
 .. list-table::
@@ -220,6 +225,24 @@ Sign-off figures of the last recorded run are in ``signoff.csv``.
      - base byte for byte release 1.1's; no verdict
      - 
      - 
+     - 0
+     - 0
+     - 
+   * - `21 <21_clean_four.rst>`_
+     - 70f8fd5
+     - clean checkout, all four to sign-off: PASS, PASS, PASS, B OPEN (equiv)
+     - base +6.3, eco1 +6.3, eco2 +6.1, B +14.8
+     - 0
+     - +5.5, +5.5, +5.4, +3.0 at FF
+     - 0
+     - 0
+     - as runs 10, 11, 19; eco2 not release 1.1's layout
+   * - `22 <22_eco_leaf_order.rst>`_
+     - df10adb
+     - run 21's folder, ECO revisions redone: PASS, PASS, PASS, B OPEN (equiv)
+     - eco2 +6.1 (as release 1.1)
+     - 0
+     - eco2 +5.5 at FF
      - 0
      - 0
      - 

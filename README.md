@@ -39,30 +39,41 @@ changes in the RTL, implemented afresh in a smaller tile with spare cells).
 
 * The base is **signed off**. `make signoff` from a clean checkout ended in
   `SIGNOFF PASS`, and all own checks passed (run 10, commit a47a7f2, and
-  again in runs 14 and 16). Netlist freeze is declared at
+  again in runs 14, 16 and 21). Netlist freeze is declared at
   a47a7f2 (`doc/plan.rst`).
-* `eco1` is **signed off** (runs 11, 14 and 16).
-* `eco2` is **signed off** (runs 15 and 16). Its patch is a
+* `eco1` is **signed off** (runs 11, 14, 16, 21 and 22).
+* `eco2` is **signed off** (runs 15, 16, 21 and 22). Its patch is a
   netlist written on the frozen nets and proved by the flow, and adds 149
   instances against the limit of 150.
-* Stepping B is **not signed off**: run 19 passed 28 checks and every own
-  check, and failed only `equiv` on its spare flops, which stands as a
-  `tool:` row in `signoff/pending`. With that row the sign-off run gives
-  `SIGNOFF OPEN hosho_ipp_b: 29 passed; open: equiv` (run 20). Its die is 29,949.4 um2 against the goal of
+* Stepping B is **not signed off**: its sign-off passes 29 checks and
+  every own check passes, and only `equiv` fails, on its spare flops,
+  which stands as a `tool:` row in `signoff/pending`. With that row the
+  sign-off run gives `SIGNOFF OPEN hosho_ipp_b: 29 passed; open: equiv`
+  (runs 20, 21 and 22). Its die is 29,949.4 um2 against the goal of
   30,000 um2 (the base's is 35,285 um2). B is a derivative outside the
   base tile's 46% starting utilization: it starts at 54.04%, the figure of
   its own outline derivation, which its floorplan check holds. The base and
   its ECO revisions remain the tile that meets the requirements' outline.
-* `make signoff` of commit 5b5a666 from a clean checkout (run 20) was
-  stopped at 06:40 when the machine ran out of memory, with B's timing ECO,
-  an ECO stage and the base's sign-off running together. Before that it
-  rebuilt the base's DEF and netlist byte for byte those of release 1.1
-  with every own check passing, and B byte for byte through detailed
-  route. The target now waits for B's flow before the heavy stages; that
-  order has not been run from a clean checkout. The done criterion of one
-  clean `make signoff` over all four configurations is **open**.
+* `make signoff THREADS=4` from a clean checkout of 70f8fd5 with an empty
+  `build/`, HOME and environment (run 21) ran to the end in 4 hours 4
+  minutes: `SIGNOFF PASS` on the base, `eco1` and `eco2`, `SIGNOFF OPEN`
+  on B with only the `tool:` row, and every own check passing on all
+  four. It rebuilt the base's and `eco1`'s DEF and netlists byte for byte
+  those of release 1.1, and B's byte for byte those of run 19, but not
+  `eco2`'s: its ECO stage put three new registers on other clock leaves,
+  because it broke ties between leaves in an order of memory addresses.
+  Commit df10adb orders them by name. Run 22 is `make signoff` of df10adb
+  in the same clean folder, where only the two ECO revisions' stages were
+  redone: it ended in `SIGNOFF PASS` on the base, `eco1` and `eco2` and
+  `SIGNOFF OPEN` on B as before, with `eco1`'s and `eco2`'s DEF and
+  netlists byte for byte those of release 1.1. No single run from an
+  empty `build/` at df10adb or later was made: the rebuild from empty is
+  run 21's, at the commit before the one changed script.
+* Open: B's `equiv` (`tool:` row), and so `SIGNOFF PASS` on B and its
+  release bars; one `make signoff` from an empty `build/` at the final
+  commit; B's thin hold margin (see "Known weaknesses").
 
-| Target | Goal | Base (run 10, a47a7f2) | eco1 (run 11, 4421539) | eco2 (run 16, 2b6a820) | B (run 19, 5b5a666) |
+| Target | Goal | Base (run 10, a47a7f2) | eco1 (run 11, 4421539) | eco2 (run 16, 2b6a820) | B (run 19, 5b5a666; run 21) |
 |---|---|---|---|---|---|
 | core clock | 1.0 GHz at SS, 5% OCV | setup +6.3 ps | setup +6.3 ps | setup +6.1 ps | setup +14.8 ps |
 | MAC clock | 781.25 MHz | met | met | met | met |
@@ -82,10 +93,11 @@ changes in the RTL, implemented afresh in a smaller tile with spare cells).
 | coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 100% lines and branches | 100% lines and branches | 100% lines and branches |
 | sign-off verdict | `SIGNOFF PASS` | PASS | PASS | PASS | OPEN: `equiv` on the spare flops (`tool:` row) |
 
-The base and `eco1` figures are those of their first records. Run 16
-rebuilt both byte for byte, so they stand for that run too.
+The base and `eco1` figures are those of their first records. Runs 16
+and 21 rebuilt both byte for byte, so they stand for those runs too.
 B's figures are from its sign-off run in the working build (run 19, the
-databases of commit 5b5a666's flow). `signoff/pending` holds one row, a
+databases of commit 5b5a666's flow); run 21 rebuilt B's DEF and netlist
+byte for byte and its sign-off gave the same figures. `signoff/pending` holds one row, a
 `tool:` row for B: sign-off's `equiv` leaves 35 of B's 84 spare scan flops
 undecided, since the synthesized netlist cannot hold them. Each has D
 tied low and its output on scan inputs only; the spare item of B's
@@ -95,7 +107,7 @@ them, and every other register of B is proved.
 ### Stepping B against the base
 
 Figures of the final databases: the base from run 10 (equal to run 16's),
-B from run 19 (commit 5b5a666). Setup and hold are sign-off's, drop and power
+B from run 19 (commit 5b5a666, equal to run 21's). Setup and hold are sign-off's, drop and power
 sign-off's at the workload; wire length is the detailed router's total;
 hold buffers are the cells that the flow's hold repair named `hold*`.
 
@@ -118,9 +130,11 @@ hold buffers are the cells that the flow's hold repair named `hold*`.
 ## Release
 
 Release 1.2 is the commit that adds this section. It holds the base,
-`eco1` and `eco2` of release 1.1, whose databases the flow rebuilds byte
-for byte (base checked in run 20), and stepping B, not signed off (run
-19). `signoff run --release` in the working build gave:
+`eco1` and `eco2` of release 1.1, whose DEF and netlists `make signoff`
+rebuilds byte for byte from a clean checkout (runs 21 and 22), and
+stepping B, not signed off (runs 19 and 21). `signoff run --release` in
+the working build, whose base, `eco1` and `eco2` databases are release
+1.1's, gave (run 20; not run again in the clean folder):
 
 | Configuration | `signoff run --release` |
 |---|---|
@@ -132,6 +146,7 @@ for byte (base checked in run 20), and stepping B, not signed off (run
 Release 1.1 (commit c2371d0) signed off all three revisions from one clean
 `make signoff` (run 16). Release 1.0 (commit ad5c2c8) signed off the base
 and `eco1` and delivered `eco2` with 199 added instances as a miss.
+
 ## Layout of the repository
 
 | Path | Contents |
@@ -170,8 +185,10 @@ the scan stitch, `signoff run --early` on that database,
 `scripts/check_floorplan.tcl`, and B's flow through global placement with
 its spare cells. On fresh clones with an empty HOME and environment it
 passed on commit 5ca1fff in 12 minutes 10 seconds with the machine to
-itself, and on commit 5b5a666 in 18 minutes 31 seconds beside the clean
-run of run 20 and two sign-off runs. Other targets:
+itself, on commit 5b5a666 in 18 minutes 31 seconds beside the clean
+run of run 20 and two sign-off runs, and on commit df10adb in 17 minutes
+6 seconds beside run 22's ECO stage and the base's sign-off. Other
+targets:
 
 | Target | Does |
 |---|---|
@@ -208,12 +225,13 @@ every own check passing, and rebuilt the base and `eco1` byte for byte.
 `make eco2-handoff` was run in the working build, whose `eco2` database
 equals run 16's. The base and `eco1` views there are those of release 1.0.
 
-Stepping B's flow from an empty folder to GDS takes about two hours at
-`THREADS=4` in the working build's stage times (run 19), of which the
-timing ECO with its two passes takes about 45 minutes. With the base
-and B side by side, `make signoff` takes about three hours and twenty
-minutes from a clean checkout by run 20's stage times; it has not been
-run to the end in that order. `make b-handoff` wrote B's views in the
+Stepping B's flow from an empty folder to GDS took 2 hours 6 minutes at
+`THREADS=4` beside the base's flow (run 21), of which the timing ECO with
+its two passes took 51 minutes. `make signoff` over all four
+configurations from a clean checkout took 4 hours 4 minutes (run 21):
+the base and B to GDS side by side in 2 hours 6 minutes, the base's
+sign-off beside both ECO stages, then B's own checks and sign-off beside
+the two ECO sign-off runs. Its least free memory was 17 GB of 47. `make b-handoff` wrote B's views in the
 working build (run 19's databases).
 
 The own checks cover what the command does not measure. On the final base
@@ -231,13 +249,28 @@ extraction rules, so both SPEF files hold the same extraction.
 These were found by tests, by probes or by reasoning, and stay open:
 
 * Stepping B's spare flops cannot be proved by sign-off's `equiv` (35 of
-  84 undecided, run 19); the `tool:` row in `signoff/pending` stands, with
-  the floorplan check's spare item in its place.
+  84 undecided, run 19, and the same 35 again when retried on the same
+  database in run 21, also with `patience = 4`); the `tool:` row in
+  `signoff/pending` stands, with the floorplan check's spare item in its
+  place.
 * B's hold at FF is met by 3.0 ps, on a scan input in capture, which the
-  second pass of B's timing ECO mended from -5.5 ps. B's ECO stage routes
+  second pass of B's timing ECO mended from -5.5 ps. Flat timing at a top
+  can read hold inside a block a few picoseconds worse than the block
+  alone (`doc/integration.rst`, "Hold margin"); no timing ECO with a
+  larger hold margin was run on B. B's ECO stage routes
   the whole block again because its incremental route stopped with
-  DRT-1231 on an untouched register pin (run 19); the cause inside the
-  router was not found.
+  DRT-1231 on an untouched register pin (run 19). The sign-off command's
+  notes on closing (`signoff help closing`, "asap7, at 20,000 cells and
+  more") describe the same stop on untouched nets of a routed block and
+  the same cure (every wire destroyed, the guides kept); the cause inside
+  the router was not found.
+* Run 21 rebuilt `eco2` with three new registers on other clock leaves
+  than release 1.1's, because the ECO stage broke ties between leaves in
+  an order of memory addresses (`runs/21_clean_four.rst`). The stage now
+  orders them by name. Two stages of the base and B still sort database
+  handles, for the order of wire and buffer deletions only
+  (`eco_timing.tcl`, `scan_order.tcl`); they rebuilt byte for byte in
+  runs 16, 20 and 21 and were not changed.
 * B's floorplan script repeats about 100 lines of the base's
   (`flow/b/floorplan.tcl`), since the base's stage script is kept as it
   is so that the base rebuilds byte for byte. The cell-area loop of the
