@@ -1,5 +1,5 @@
 All four configurations from a clean checkout; eco2 rebuilt with other clock leaves
-==================================================================================
+===================================================================================
 
 ``make signoff THREADS=4`` was started at 07:28 on a fresh clone of commit
 70f8fd5 with an empty ``build/`` folder, an empty HOME and an empty
