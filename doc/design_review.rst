@@ -208,7 +208,9 @@ scripts; the fix is what B carries.
        the ECO revisions' DEF and netlists with release 1.1 (run 21: the
        base's and ``eco1``'s are byte for byte, ``eco2``'s differed on
        three clock leaves through a tie-break in the ECO stage, fixed in
-       df10adb; run 22: ``eco1``'s and ``eco2``'s are byte for byte)
+       df10adb; run 22: ``eco1``'s and ``eco2``'s are byte for byte; run
+       23, from an empty ``build/`` at the final flow: the base's,
+       ``eco1``'s and ``eco2``'s are all byte for byte)
    * - DR18
      - The tile has 12 bumps a rail instead of 15, which scales run 10's
        drop to about 1.9% on VDD and 2.2% on VSS against 2.5%.

@@ -24,7 +24,10 @@ Timeline at ``THREADS=4`` (file times)::
    11:32  B sign-off: SIGNOFF OPEN hosho_ipp_b (equiv); make exited with 0
 
 The run took 4 hours 4 minutes. The least free memory, sampled each
-minute, was 17 GB (at 08:26, both detailed routes running).
+minute, was 0 GB at 11:00 (4 GB at 10:59), with B's sign-off beside the
+two ECO sign-off runs; before that last step it was 17 GB (at 08:26, both
+detailed routes running). This record first gave only the 17 GB; the
+samples were read again for run 23.
 
 Verdicts::
 

@@ -33,7 +33,9 @@ release 1.2),
 from a clean checkout, to the end; ``eco2`` rebuilt with other clock
 leaves),
 `22 <22_eco_leaf_order.rst>`_ (the same clean folder at the commit that
-orders the ECO stage's clock leaves by name).
+orders the ECO stage's clock leaves by name),
+`23 <23_clean_final.rst>`_ (``make signoff`` over all four configurations
+from a clean checkout of the final flow; ``--release`` on B).
 Sign-off figures of the last recorded run are in ``signoff.csv``.
 
 .. list-table::
@@ -246,3 +248,12 @@ Sign-off figures of the last recorded run are in ``signoff.csv``.
      - 0
      - 0
      - 
+   * - `23 <23_clean_final.rst>`_
+     - f5cd77b
+     - clean checkout, all four to sign-off: PASS, PASS, PASS, B OPEN (equiv)
+     - base +6.3, eco1 +6.3, eco2 +6.1, B +14.8
+     - 0
+     - +5.5, +5.5, +5.5, +3.0 at FF
+     - 0
+     - 0
+     - as runs 10, 11, 15, 19; DEF and netlists release 1.1's and run 19's

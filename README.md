@@ -39,41 +39,37 @@ changes in the RTL, implemented afresh in a smaller tile with spare cells).
 
 * The base is **signed off**. `make signoff` from a clean checkout ended in
   `SIGNOFF PASS`, and all own checks passed (run 10, commit a47a7f2, and
-  again in runs 14, 16 and 21). Netlist freeze is declared at
+  again in runs 14, 16, 21 and 23). Netlist freeze is declared at
   a47a7f2 (`doc/plan.rst`).
-* `eco1` is **signed off** (runs 11, 14, 16, 21 and 22).
-* `eco2` is **signed off** (runs 15, 16, 21 and 22). Its patch is a
+* `eco1` is **signed off** (runs 11, 14, 16, 21, 22 and 23).
+* `eco2` is **signed off** (runs 15, 16, 22 and 23). Its patch is a
   netlist written on the frozen nets and proved by the flow, and adds 149
   instances against the limit of 150.
 * Stepping B is **not signed off**: its sign-off passes 29 checks and
   every own check passes, and only `equiv` fails, on its spare flops,
   which stands as a `tool:` row in `signoff/pending`. With that row the
   sign-off run gives `SIGNOFF OPEN hosho_ipp_b: 29 passed; open: equiv`
-  (runs 20, 21 and 22). Its die is 29,949.4 um2 against the goal of
+  (runs 20 to 23). Its die is 29,949.4 um2 against the goal of
   30,000 um2 (the base's is 35,285 um2). B is a derivative outside the
   base tile's 46% starting utilization: it starts at 54.04%, the figure of
   its own outline derivation, which its floorplan check holds. The base and
   its ECO revisions remain the tile that meets the requirements' outline.
-* `make signoff THREADS=4` from a clean checkout of 70f8fd5 with an empty
-  `build/`, HOME and environment (run 21) ran to the end in 4 hours 4
+* `make signoff THREADS=4` from a clean checkout of f5cd77b, whose flow,
+  checks and `Makefile` are those of the final commit, with an empty
+  `build/`, HOME and environment (run 23), ran to the end in 3 hours 41
   minutes: `SIGNOFF PASS` on the base, `eco1` and `eco2`, `SIGNOFF OPEN`
   on B with only the `tool:` row, and every own check passing on all
-  four. It rebuilt the base's and `eco1`'s DEF and netlists byte for byte
-  those of release 1.1, and B's byte for byte those of run 19, but not
-  `eco2`'s: its ECO stage put three new registers on other clock leaves,
-  because it broke ties between leaves in an order of memory addresses.
-  Commit df10adb orders them by name. Run 22 is `make signoff` of df10adb
-  in the same clean folder, where only the two ECO revisions' stages were
-  redone: it ended in `SIGNOFF PASS` on the base, `eco1` and `eco2` and
-  `SIGNOFF OPEN` on B as before, with `eco1`'s and `eco2`'s DEF and
-  netlists byte for byte those of release 1.1. No single run from an
-  empty `build/` at df10adb or later was made: the rebuild from empty is
-  run 21's, at the commit before the one changed script.
+  four. It rebuilt the DEF and netlists of the base, `eco1` and `eco2`
+  byte for byte those of release 1.1, and B's byte for byte those of run
+  19. Run 21 (at 70f8fd5) had rebuilt `eco2` with three new registers on
+  other clock leaves, because the ECO stage broke ties between leaves in
+  an order of memory addresses; commit df10adb orders them by name (run
+  22).
 * Open: B's `equiv` (`tool:` row), and so `SIGNOFF PASS` on B and its
-  release bars; one `make signoff` from an empty `build/` at the final
-  commit; B's thin hold margin (see "Known weaknesses").
+  release bars; B's thin hold margin; the memory that the last step of
+  `make signoff` needs (see "Known weaknesses").
 
-| Target | Goal | Base (run 10, a47a7f2) | eco1 (run 11, 4421539) | eco2 (run 16, 2b6a820) | B (run 19, 5b5a666; run 21) |
+| Target | Goal | Base (run 10, a47a7f2) | eco1 (run 11, 4421539) | eco2 (run 16, 2b6a820) | B (run 19, 5b5a666; runs 21 and 23) |
 |---|---|---|---|---|---|
 | core clock | 1.0 GHz at SS, 5% OCV | setup +6.3 ps | setup +6.3 ps | setup +6.1 ps | setup +14.8 ps |
 | MAC clock | 781.25 MHz | met | met | met | met |
@@ -93,11 +89,12 @@ changes in the RTL, implemented afresh in a smaller tile with spare cells).
 | coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 100% lines and branches | 100% lines and branches | 100% lines and branches |
 | sign-off verdict | `SIGNOFF PASS` | PASS | PASS | PASS | OPEN: `equiv` on the spare flops (`tool:` row) |
 
-The base and `eco1` figures are those of their first records. Runs 16
-and 21 rebuilt both byte for byte, so they stand for those runs too.
+The base and `eco1` figures are those of their first records. Runs 16,
+21 and 23 rebuilt both byte for byte, so they stand for those runs too,
+as `eco2`'s stand for run 23.
 B's figures are from its sign-off run in the working build (run 19, the
 databases of commit 5b5a666's flow); run 21 rebuilt B's DEF and netlist
-byte for byte and its sign-off gave the same figures. `signoff/pending` holds one row, a
+byte for byte and its sign-off gave the same figures, as did run 23's. `signoff/pending` holds one row, a
 `tool:` row for B: sign-off's `equiv` leaves 35 of B's 84 spare scan flops
 undecided, since the synthesized netlist cannot hold them. Each has D
 tied low and its output on scan inputs only; the spare item of B's
@@ -107,7 +104,7 @@ them, and every other register of B is proved.
 ### Stepping B against the base
 
 Figures of the final databases: the base from run 10 (equal to run 16's),
-B from run 19 (commit 5b5a666, equal to run 21's). Setup and hold are sign-off's, drop and power
+B from run 19 (commit 5b5a666, equal to runs 21 and 23). Setup and hold are sign-off's, drop and power
 sign-off's at the workload; wire length is the detailed router's total;
 hold buffers are the cells that the flow's hold repair named `hold*`.
 
@@ -129,19 +126,20 @@ hold buffers are the cells that the flow's hold repair named `hold*`.
 
 ## Release
 
-Release 1.2 is the commit that adds this section. It holds the base,
-`eco1` and `eco2` of release 1.1, whose DEF and netlists `make signoff`
-rebuilds byte for byte from a clean checkout (runs 21 and 22), and
-stepping B, not signed off (runs 19 and 21). `signoff run --release` in
-the working build, whose base, `eco1` and `eco2` databases are release
-1.1's, gave (run 20; not run again in the clean folder):
+Release 1.2 holds the base, `eco1` and `eco2` of release 1.1, whose DEF
+and netlists `make signoff` rebuilt byte for byte from an empty `build/`
+at the final flow (run 23), and stepping B, not signed off.
+`signoff run --release` gave, for the base and the ECO revisions in run
+23's clean folder after `make signoff` had ended, and for B in the working
+build on run 19's databases, whose DEF and netlist run 23 rebuilt byte for
+byte (run 23):
 
 | Configuration | `signoff run --release` |
 |---|---|
 | base | `SIGNOFF PASS hosho_ipp: 30 passed` |
 | `eco1` | `SIGNOFF PASS hosho_ipp_eco1: 31 passed` |
 | `eco2` | `SIGNOFF PASS hosho_ipp_eco2: 31 passed` |
-| B | not run: the release bars allow no open row, and B holds the `tool:` row for `equiv` |
+| B | `SIGNOFF FAIL hosho_ipp_b (not signed off): 29 passed; failed: equiv`: the release bars allow no open row, so B's `tool:` row for `equiv` fails there |
 
 Release 1.1 (commit c2371d0) signed off all three revisions from one clean
 `make signoff` (run 16). Release 1.0 (commit ad5c2c8) signed off the base
@@ -228,10 +226,12 @@ equals run 16's. The base and `eco1` views there are those of release 1.0.
 Stepping B's flow from an empty folder to GDS took 2 hours 6 minutes at
 `THREADS=4` beside the base's flow (run 21), of which the timing ECO with
 its two passes took 51 minutes. `make signoff` over all four
-configurations from a clean checkout took 4 hours 4 minutes (run 21):
-the base and B to GDS side by side in 2 hours 6 minutes, the base's
-sign-off beside both ECO stages, then B's own checks and sign-off beside
-the two ECO sign-off runs. Its least free memory was 17 GB of 47. `make b-handoff` wrote B's views in the
+configurations from a clean checkout took 4 hours 4 minutes (run 21) and
+3 hours 41 minutes (run 23): the base and B to GDS side by side in about
+2 hours, the base's sign-off beside both ECO stages, then B's own checks
+and sign-off beside the two ECO sign-off runs. Free memory stayed at 17
+GB of 47 or more until that last step, where it fell to 0 GB in one
+sample of run 21 and to 3 GB in run 23 (see "Known weaknesses"). `make b-handoff` wrote B's views in the
 working build (run 19's databases).
 
 The own checks cover what the command does not measure. On the final base
@@ -271,6 +271,16 @@ These were found by tests, by probes or by reasoning, and stay open:
   handles, for the order of wire and buffer deletions only
   (`eco_timing.tcl`, `scan_order.tcl`); they rebuilt byte for byte in
   runs 16, 20 and 21 and were not changed.
+* The last step of `make signoff` runs B's sign-off beside the two ECO
+  sign-off runs, and needs nearly all of this machine's 47 GB: free
+  memory, sampled each minute, fell to 0 GB at one sample in run 21 and to
+  3 GB in run 23, and both runs finished. Three `--release` runs side by
+  side reached 2 GB (run 23), and one of them was stopped and run again. On a machine with less memory
+  that step can fail for want of memory; `make eco-signoff` and then
+  `make b-signoff` redo it one run at a time, on the databases that
+  `make signoff` built. This was not tried on a smaller machine.
+  The target was not changed, so that run 23 stays the run of the final
+  flow.
 * B's floorplan script repeats about 100 lines of the base's
   (`flow/b/floorplan.tcl`), since the base's stage script is kept as it
   is so that the base rebuilds byte for byte. The cell-area loop of the
