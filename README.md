@@ -267,10 +267,11 @@ These were found by tests, by probes or by reasoning, and stay open:
 * Run 21 rebuilt `eco2` with three new registers on other clock leaves
   than release 1.1's, because the ECO stage broke ties between leaves in
   an order of memory addresses (`runs/21_clean_four.rst`). The stage now
-  orders them by name. Two stages of the base and B still sort database
+  orders them by name, and run 23 rebuilt `eco2` byte for byte from an
+  empty `build/`. Two stages of the base and B still sort database
   handles, for the order of wire and buffer deletions only
   (`eco_timing.tcl`, `scan_order.tcl`); they rebuilt byte for byte in
-  runs 16, 20 and 21 and were not changed.
+  runs 16, 20, 21 and 23 and were not changed.
 * The last step of `make signoff` runs B's sign-off beside the two ECO
   sign-off runs, and needs nearly all of this machine's 47 GB: free
   memory, sampled each minute, fell to 0 GB at one sample in run 21 and to
