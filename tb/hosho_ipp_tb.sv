@@ -94,6 +94,8 @@ package hosho_ipp_tb_pkg;
     realtime completed_at;
     int outstanding;
     int hold_episode;   // stall from an empty block, or -1
+    bit answered;
+    logic [15:0] result;
 
     function new(int port, int length, header_t raw, string kind);
       this.port = port;
@@ -113,6 +115,8 @@ package hosho_ipp_tb_pkg;
       completed_at = 0.0;
       outstanding = 0;
       hold_episode = -1;
+      answered = 1'b0;
+      result = 16'h0000;
     endfunction
   endclass
 
@@ -1018,9 +1022,10 @@ module hosho_ipp_tb;
   endfunction
 
   // RESULT READY
-  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_t;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_COUNTED} ready_mode_t;
   ready_mode_t ready_mode = READY_HIGH;
   int ready_percent = 80;
+  int ready_budget = 0;          // results left to take in READY_COUNTED
 
   // SCOREBOARD
   int results_taken = 0;
@@ -1224,6 +1229,8 @@ module hosho_ipp_tb;
       source_count[word_source(word)]++;
     end
     void'(judge(frame, word, cfg, 1'b1, 1'b1));
+    frame.answered = 1'b1;
+    frame.result = word;
     if (frame.hold_episode >= 0)
       hold_record(frame, word);
     if (frame.measure_latency) begin
@@ -1325,6 +1332,8 @@ module hosho_ipp_tb;
         backlog_sample();
         take_result(res_data, res_cfg);
         idle_cycles = 0;
+        if (ready_budget > 0)
+          ready_budget--;
       end else if (res_ready && expected.size() > 0 && !front_droppable()) begin
         idle_cycles++;
         if (idle_cycles > 4000)
@@ -1350,6 +1359,7 @@ module hosho_ipp_tb;
     case (ready_mode)
       READY_HIGH: res_ready <= 1'b1;
       READY_LOW:  res_ready <= 1'b0;
+      READY_COUNTED: res_ready <= ready_budget > 0;
       default:    res_ready <= rng.range(0, 99) < ready_percent;
     endcase
   end
@@ -1892,6 +1902,215 @@ module hosho_ipp_tb;
       error("lost: the count did not pass 16383");
   endtask
 
+  // LOSS EPISODE END AND TICKET DRAIN
+  localparam int HOLD_CAPACITY = 128 + 32 + 2;  // descriptor queue, tickets and output buffer
+  frame_record paced [$];
+  int paced_port = 0;
+
+  // Takes exactly count results, with res_ready low before and after
+  task automatic take_results(int count);
+    ready_budget = count;
+    ready_mode = READY_COUNTED;
+    while (ready_budget > 0)
+      @(posedge clk_core);
+    ready_mode = READY_LOW;
+  endtask
+
+  // One frame on the bus at a time, gap idle clk_mac cycles after the last beat of
+  // the one before. Each is queued between edges, so the driver takes it at the next.
+  task automatic paced_frames(int count, int shortest, int longest, int gap_low, int gap_high, bit in_turn);
+    frame_record frame;
+    int length;
+    for (int i = 0; i < count; i++) begin
+      length = rng.range(shortest, longest);
+      paced_port = in_turn ? (paced_port + 1) % 8 : rng.range(0, 7);
+      frame = maker.six_state(paced_port, length);
+      @(negedge clk_mac);
+      send(frame);
+      paced.push_back(frame);
+      mac_cycles((length + 31) / 32 + rng.range(gap_low, gap_high));
+    end
+  endtask
+
+  function automatic bit kept(frame_record frame);
+    return frame.answered && word_source(frame.result) != SOURCE_LOST;
+  endfunction
+
+  // Admission stalled from an empty block: the first HOLD_CAPACITY frames keep
+  // their results and every later one is lost.
+  function automatic void check_held(string name, frame_record frames [$]);
+    foreach (frames[i])
+      if (!frames[i].answered)
+        error($sformatf("%s: %s got no result", name, frame_text(frames[i])));
+      else if (kept(frames[i]) != (i < HOLD_CAPACITY))
+        error($sformatf("%s: frame %0d of the stall got %s", name, i + 1, word_text(frames[i].result)));
+  endfunction
+
+  // Streams that meet a loss episode: bytes per frame and idle cycles between frames
+  int stream_shortest [5] = '{1, 1, 33, 1, 1};
+  int stream_longest [5] = '{32, 32, 63, 32, 32};
+  int stream_gap [5] = '{0, 1, 0, 2, 3};
+
+  task automatic test_loss_end();
+    frame_record held [$];
+    string name;
+    realtime raised;
+    int lost_before;
+    int results_before;
+    int count;
+    int first;
+    int last;
+    int early;
+
+    // Every walk is state 0 alone
+    write_word(TARGET_STATE, S_ETHERNET, 256'(accepting(blank_state(rng), 12, 0)));
+    write_rules_and_defaults();
+    enable_parse(1'b1);
+    drain();
+
+    foreach (stream_gap[c]) begin
+      name = $sformatf("loss end, %0d to %0d bytes, gap %0d", stream_shortest[c], stream_longest[c], stream_gap[c]);
+      lost_before = source_count[SOURCE_LOST];
+      results_before = data_results;
+
+      // Stall from an empty block until 8 frames are lost
+      ready_mode = READY_LOW;
+      paced.delete();
+      paced_frames(HOLD_CAPACITY + 8, 64, 64, 30, 50, 1'b0);
+      held = paced;
+
+      // 20 results taken early in the stream free 20 places in the queue
+      paced.delete();
+      fork
+        paced_frames(150, stream_shortest[c], stream_longest[c], stream_gap[c], stream_gap[c], 1'b1);
+        begin
+          mac_cycles(40);
+          raised = $realtime;
+          take_results(20);
+        end
+      join
+      ready_mode = READY_HIGH;
+      drain();
+
+      // The lost-frames descriptor takes one place and the stream the other 19.
+      // The time at which places free up is not fixed, and only the frames that
+      // completed before res_ready rose are certain to be lost.
+      check_held(name, held);
+      count = 0;
+      first = -1;
+      last = -1;
+      early = 0;
+      foreach (paced[i]) begin
+        if (paced[i].completed_at < raised)
+          early++;
+        if (!paced[i].answered)
+          error($sformatf("%s: %s got no result", name, frame_text(paced[i])));
+        else if (kept(paced[i])) begin
+          count++;
+          if (first < 0)
+            first = i;
+          last = i;
+        end
+      end
+      $display("%s: %0d of %0d stream frames kept (%0d to %0d), %0d completed before res_ready rose", name, count,
+               paced.size(), first + 1, last + 1, early);
+      if (count != 19)
+        error($sformatf("%s: %0d stream frames kept, expected 19", name, count));
+      else if (last - first + 1 != count || first < early)
+        error($sformatf("%s: stream frames %0d to %0d kept, expected 19 in a row after frame %0d", name, first + 1,
+                        last + 1, early));
+      if (source_count[SOURCE_LOST] - lost_before != 8 + paced.size() - 19)
+        error($sformatf("%s: %0d LOST results, expected %0d", name, source_count[SOURCE_LOST] - lost_before,
+                        8 + paced.size() - 19));
+      if (data_results - results_before != held.size() + paced.size())
+        error($sformatf("%s: %0d results for %0d frames", name, data_results - results_before,
+                        held.size() + paced.size()));
+      read_counters();
+      drain();
+    end
+  endtask
+
+  // Stall from an empty block, after which 34 frames are complete and 128 wait in the queue
+  task automatic hold_long_walks();
+    ready_mode = READY_LOW;
+    paced.delete();
+    paced_frames(HOLD_CAPACITY, 64, 64, 30, 30, 1'b0);
+    #1us;
+  endtask
+
+  task automatic test_ticket_drain();
+    frame_record held [$];
+    string name;
+    int results_before;
+    int first_lost;
+    int count;
+    int taken;
+    int dropped;
+
+    // States 0 to 15 in a chain, the last accepting
+    for (int s = 0; s < 15; s++)
+      write_word(TARGET_STATE, s, 256'(with_default(blank_state(rng), s + 1)));
+    write_word(TARGET_STATE, 15, 256'(accepting(blank_state(rng), 12, 0)));
+    write_rules_and_defaults();
+    enable_parse(1'b1);
+    drain();
+
+    // MAC reset with 2 results left and 32 frames dispatched into the freed tickets.
+    // The other 96 were never dispatched and get no result.
+    hold_long_walks();
+    take_results(32);
+    core_cycles(40);
+    taken = results_taken;
+    dropped = frames_dropped;
+    pulse_reset(1'b1, 1'b0, 0.37, 0.21);
+    ready_mode = READY_HIGH;
+    drain();
+    $display("ticket drain, MAC reset: %0d results after the reset, %0d frames dropped", results_taken - taken,
+             frames_dropped - dropped);
+    if (results_taken - taken != 34 || frames_dropped - dropped != HOLD_CAPACITY - 32 - 34)
+      error($sformatf("ticket drain, MAC reset: %0d results and %0d frames dropped, expected 34 and %0d",
+                      results_taken - taken, frames_dropped - dropped, HOLD_CAPACITY - 32 - 34));
+    read_counters();
+    data_frames(8);
+    drain();
+
+    // n results free n tickets, and the stream behind them must find n places. The
+    // stream follows the last transfer at once, because walks that end later free
+    // places too and would hide a queue that does not drain into free tickets.
+    for (int n = 10; n <= 34; n++) begin
+      name = $sformatf("ticket drain, %0d results", n);
+      results_before = data_results;
+      hold_long_walks();
+      held = paced;
+      take_results(n);
+      paced.delete();
+      paced_frames(n + 10, 1, 32, 0, 0, 1'b1);
+      ready_mode = READY_HIGH;
+      drain();
+
+      check_held(name, held);
+      count = 0;
+      first_lost = 0;
+      foreach (paced[i]) begin
+        if (!paced[i].answered)
+          error($sformatf("%s: %s got no result", name, frame_text(paced[i])));
+        else if (kept(paced[i]))
+          count++;
+        else if (first_lost == 0)
+          first_lost = i + 1;
+      end
+      $display("%s: %0d of %0d stream frames kept, first LOST %0d", name, count, paced.size(), first_lost);
+      if (count != n || first_lost != n + 1)
+        error($sformatf("%s: stream frame %0d is the first LOST and %0d are kept, expected frame %0d and %0d", name,
+                        first_lost, count, n + 1, n));
+      if (data_results - results_before != held.size() + paced.size())
+        error($sformatf("%s: %0d results for %0d frames", name, data_results - results_before,
+                        held.size() + paced.size()));
+    end
+    read_counters();
+    drain();
+  endtask
+
   task automatic test_limit();
     configure();
     forbid_defaults = 1'b1;
@@ -2257,9 +2476,11 @@ module hosho_ipp_tb;
     realtime limit;
     #1;
     case (test_name)
-      "lost":     limit = 120000.0;
+      "loss_end": limit = 100000.0;
+      "ticket_drain": limit = 300000.0;
+      "lost":     limit = 220000.0;
       "reset":    limit = 20000.0;
-      "overflow": limit = 20000.0;
+      "overflow": limit = 320000.0;
       default:    limit = 12000.0;
     endcase
     #(limit);
@@ -2282,12 +2503,22 @@ module hosho_ipp_tb;
       "backlog":  test_backlog();
       "latency":  test_latency();
       "config":   test_config();
-      "overflow": test_overflow();
-      "lost":     test_lost_long();
+      "overflow": begin
+        test_overflow();
+        drain();
+        test_ticket_drain();
+      end
+      "lost": begin
+        test_lost_long();
+        drain();
+        test_loss_end();
+      end
       "limit":    test_limit();
       "edge":     test_edge();
       "reset":    test_reset();
       "random":   test_random();
+      "loss_end": test_loss_end();
+      "ticket_drain": test_ticket_drain();
       default:    fatal($sformatf("unknown test %s", test_name));
     endcase
     drain();
