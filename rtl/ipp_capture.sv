@@ -125,22 +125,20 @@ module ipp_capture
   logic [31:0] lost_count;
   logic [17:0] lost_high;
   logic [13:0] lost_low;
-  logic [13:0] lost_batch;
-  logic lost_over_batch;
   logic lost_frame;                      // a frame was lost at the last edge
+  logic lost_waiting;
   logic lost_write;
   logic frame_lost;
   logic frame_queued;
 
   assign lost_high = lost_count[31:14];
   assign lost_low = lost_count[13:0];
-  assign lost_over_batch = |lost_high;
-  assign lost_batch = lost_over_batch ? 14'h3FFF : lost_low;
-  assign lost_write = (|lost_count) & ~queue_full;
+  assign lost_waiting = lost_frame | (|lost_count);
+  assign lost_write = lost_waiting & ~queue_full;
 
   // A frame that completes while lost frames wait, counted or not yet, is lost
   // as well, so that they keep their place ahead of it.
-  assign frame_lost = complete & (queue_full | lost_frame | (|lost_count));
+  assign frame_lost = complete & (queue_full | lost_waiting);
   assign frame_queued = complete & ~frame_lost;
 
   // LOST COUNT UPDATE
@@ -152,14 +150,27 @@ module ipp_capture
   logic [13:0] low_after_frame;
   logic low_carry_write;
   logic low_carry_frame;
+  logic lost_full_batch;                 // count with lost_frame is 16383 or more
+  logic [13:0] batch_waiting;
+  logic [13:0] batch_completing;
+  logic [13:0] lost_batch;
   logic [31:0] lost_after_write;
   logic [31:0] lost_count_next;
 
   assign {low_carry_write, low_after_write} = {1'b0, lost_low} + (lost_frame ? 15'd2 : 15'd1);
   assign {low_carry_frame, low_after_frame} = {1'b0, lost_low} + 15'd1;
+  assign lost_full_batch = (|lost_high) | low_carry_write;
 
-  assign lost_after_write = lost_over_batch ? {low_carry_write ? lost_high : lost_high - 18'd1, low_after_write}
-                                            : {31'd0, lost_frame};
+  // Short of a full batch, the descriptor also takes the frame lost at the last
+  // edge and a frame that completes in the write cycle, and the count clears.
+  // Otherwise a completion on every cycle keeps the episode going for ever.
+  // Both sums come from flops, so the completion only selects one.
+  assign batch_waiting = lost_full_batch ? 14'h3FFF : lost_frame ? low_after_frame : lost_low;
+  assign batch_completing = lost_full_batch ? 14'h3FFF : low_after_write;
+  assign lost_batch = complete ? batch_completing : batch_waiting;
+
+  assign lost_after_write = lost_full_batch ? {low_carry_write ? lost_high : lost_high - 18'd1, low_after_write}
+                                            : 32'd0;
 
   always_comb begin
     if (lost_write)
@@ -176,7 +187,7 @@ module ipp_capture
       lost_frame <= 1'b0;
     end else begin
       lost_count <= lost_count_next;
-      lost_frame <= frame_lost;
+      lost_frame <= complete & (queue_full | lost_full_batch);
     end
   end
 
