@@ -80,6 +80,7 @@ module hosho_ipp
     .clk_core(clk_core),
     .mac_side_rst(mac_side_rst),
     .queue_read_rst(queue_read_rst),
+    .core_rst(core_rst),
     .scan_en(scan_en),
     .pb_valid(pb_valid),
     .pb_sop(pb_sop),

@@ -133,8 +133,13 @@ module ipp_dispatch
   logic desc_keep;
   logic two_pending;
   logic read_room;
+  logic backlog;
+  logic pop_ready;
   logic pop_keep;
   logic pop_lost;
+  logic direct_read;
+  logic backlog_read;
+  logic backlog_push;
   logic lost_alloc;
 
   assign desc_config = desc_data.kind == KIND_CONFIG;
@@ -146,12 +151,64 @@ module ipp_dispatch
   assign two_pending = header_held & (skid_valid | read_pending);
   assign read_room = ~two_pending | granted;
 
-  assign desc_pop = normal & desc_valid & alloc_ready & (~desc_data.has_header | (header_valid & (~desc_keep | read_room)));
-  assign header_read = desc_pop & desc_data.has_header;
+  // A frame takes its ticket whether or not its header can be read. A header
+  // that finds no place, or older headers still in the FIFO, waits there and
+  // the frame joins the backlog.
+  assign pop_ready = normal & desc_valid & alloc_ready;
+  assign desc_pop = pop_ready & (~desc_data.has_header | header_valid);
   assign pop_keep = desc_pop & desc_keep;
   assign pop_lost = desc_pop & desc_lost;
+  assign direct_read = desc_pop & desc_data.has_header & ~backlog & (~desc_keep | read_room);
+  assign backlog_read = backlog & read_room;
+  assign backlog_push = pop_keep & (backlog | ~read_room);
+  assign header_read = direct_read | backlog_read;
   assign lost_alloc = lost_run & alloc_ready;
   assign alloc = desc_pop | lost_alloc;
+
+  // BACKLOG
+  // Every frame in the backlog holds a ticket that is not complete, so it
+  // never has more than TICKETS entries. A frame that is not walked has its
+  // header read at its own pop. That never meets a backlog, since
+  // parse_enable changes only when a configuration packet executes, and the
+  // backlog is then empty.
+  logic [5:0] backlog_head;
+  logic [5:0] backlog_tail;
+  logic backlog_last;
+  logic [TICKETS-1:0][4:0] backlog_ticket;
+  logic [TICKETS-1:0][2:0] backlog_port;
+
+  assign backlog = backlog_head != backlog_tail;
+  assign backlog_last = backlog_tail == backlog_head + 6'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog_head <= '0;
+      backlog_tail <= '0;
+    end else begin
+      if (backlog_read)
+        backlog_head <= backlog_head + 6'd1;
+      if (backlog_push)
+        backlog_tail <= backlog_tail + 6'd1;
+    end
+  end
+
+  // The tail entry is loaded whenever a pop is possible, so that its clock
+  // gate does not wait for the header and room terms of the pop.
+  for (genvar entry = 0; entry < TICKETS; entry++) begin : g_backlog
+    logic entry_clock;
+
+    ipp_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(pop_ready & (backlog_tail[4:0] == 5'(entry))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      backlog_ticket[entry] <= alloc_ticket;
+      backlog_port[entry] <= desc_data.port;
+    end
+  end
 
   // LOST RUN
   // The first lost result takes the pop cycle and the rest follow one a cycle.
@@ -184,15 +241,21 @@ module ipp_dispatch
       skid_valid <= 1'b0;
       header_held <= 1'b0;
     end else begin
-      read_pending <= pop_keep;
+      read_pending <= header_read & (backlog | desc_keep);
       skid_valid <= skid_load | (skid_valid & ~header_open);
       if (header_open)
         header_held <= skid_valid | read_pending;
     end
   end
 
+  // A configuration packet stops the pops behind it, so while it waits in the
+  // backlog it is the last entry.
   always_ff @(posedge clk) begin
-    if (pop_keep) begin
+    if (backlog_read) begin
+      read_ticket <= backlog_ticket[backlog_head[4:0]];
+      read_port <= backlog_port[backlog_head[4:0]];
+      read_config <= backlog_last & (config_state == CONFIG_DRAIN);
+    end else if (pop_keep) begin
       read_ticket <= alloc_ticket;
       read_port <= desc_data.port;
       read_config <= desc_config;

@@ -4,6 +4,7 @@ module ipp_ingress (
   input  logic clk_core,
   input  logic mac_side_rst,
   input  logic queue_read_rst,
+  input  logic core_rst,
   input  logic scan_en,
 
   input  logic pb_valid,
@@ -28,6 +29,9 @@ module ipp_ingress (
   logic queue_write;
   logic queue_full;
   ipp_pkg::descriptor_t queue_data;
+  logic header_dispatch;
+
+  assign header_dispatch = desc_pop & desc_data.has_header;
 
   ipp_capture u_capture (
     .clk(clk_mac),
@@ -56,6 +60,8 @@ module ipp_ingress (
     .full(fifo_full),
     .read_clk(clk_core),
     .read_rst(queue_read_rst),
+    .pointer_rst(core_rst),
+    .dispatch(header_dispatch),
     .read_enable(header_read),
     .valid(header_valid),
     .read_data(header_data)

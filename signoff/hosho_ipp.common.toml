@@ -56,6 +56,7 @@ model = ["models/fakeregfile_64x64.sv"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress.u_header_fifo.write_gray", "u_ingress.u_header_fifo.read_gray",
+        "u_ingress.u_header_fifo.dispatch_gray",
         "u_ingress.u_desc_queue.write_gray", "u_ingress.u_desc_queue.read_gray"]
 reason = "Gray pointers of the header FIFO and the descriptor queue, each into a two-stage synchronizer"
 
