@@ -149,8 +149,10 @@ Result port
 ``res_valid``, ``res_data`` and ``res_cfg`` follow the usual valid/ready
 rule. A result is transferred at a rising edge of ``clk_core`` where both
 ``res_valid`` and ``res_ready`` are high. While ``res_valid`` is high and
-``res_ready`` is low, ``res_data`` and ``res_cfg`` hold. ``res_ready`` may be
-held low for any time.
+``res_ready`` is low, ``res_data`` and ``res_cfg`` hold. Once ``res_valid`` is
+high, it stays high until the result is transferred or the core reset takes
+effect. ``res_ready`` may be held low for any time in which at most
+2^32 - 1 frames are lost.
 
 Result word (``res_cfg`` low)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,7 +450,9 @@ source ``DISABLED``, so an unwritten graph is never walked.
 Counters (target 4, read only)
 ------------------------------
 
-Each counter is 32 bits, wraps, and is cleared by the core reset.
+Each counter is 32 bits, wraps, and is cleared by the core reset. A read
+of a counter counts every frame ahead of it in the result order and none
+behind it.
 
 .. list-table::
    :header-rows: 1
@@ -529,13 +533,12 @@ which happens in order, at most one frame a cycle, as soon as the queue of
 frames ahead of it has drained into the ticket queue (32 entries). The frames
 of a lost-frames descriptor are dispatched one at a time.
 
-While either reset is in effect, or has been released for less time than
-it takes to reach the other domain, capture ignores the bus, and after it
-every port is ignored until its next ``pb_sop``. With ``rst_core_n`` high,
-the first beat that capture can take after ``rst_mac_n`` is released is the
-one at the second rising edge of ``clk_mac`` at which ``rst_mac_n`` is high.
-After ``rst_core_n`` is released, capture takes beats again at the latest
-8 rising edges of ``clk_mac`` later. ``res_valid`` is low while the core
+While either reset pin is low, capture ignores the bus, and after it every
+port is ignored until its next ``pb_sop``. With ``rst_core_n`` high,
+capture takes the beat at the second rising edge of ``clk_mac`` at which
+``rst_mac_n`` is high, and every beat after it. After ``rst_core_n`` is
+released, capture takes every beat from one of the first 8 rising edges of
+``clk_mac`` onward, and none before it. ``res_valid`` is low while the core
 reset is in effect, and a result can be offered from the first cycle after
 it ends.
 
@@ -568,3 +571,8 @@ Throughput and latency
      - at most 32 ``clk_core`` cycles
      - six-state walk, empty FIFO, from the ``clk_mac`` edge that takes
        beat 1 to the first edge with ``res_valid`` high, ``res_ready`` high
+   * - configuration packet
+     - 4 ``clk_core`` cycles for a write or a packet rejected for its target
+       or index, 5 for a read, 6 for a graph read
+     - from the cycle in which every frame ahead of it is classified; frames
+       behind it wait
