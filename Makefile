@@ -10,6 +10,9 @@ DESIGN := hosho_ipp
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build/$(DESIGN)
 THREADS ?= 4
+# Sign-off runs go side by side in the last step of make signoff, so each
+# keeps to four jobs whatever the flow's thread count.
+SIGNOFF_JOBS ?= 4
 
 # Checks that CI runs on the sources.
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -122,7 +125,7 @@ signoff: | build
 	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/6_final.odb || failed=1; \
 	wait $$b_flow || failed=1; \
 	tail -n 20 build/b_flow.log; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff_$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/signoff_$(DESIGN).log 2>&1 & base=$$!; \
 	$(MAKE) eco || failed=1; \
 	wait $$base || failed=1; \
 	cat build/signoff_$(DESIGN).log; \

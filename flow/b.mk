@@ -54,7 +54,7 @@ b-signoff: b
 		MACRO_EDGES_DESIGN=$(B_BUILD)/design.json || failed=1; \
 	$(MAKE) --no-print-directory b-scan-sim || failed=1; \
 	$(MAKE) --no-print-directory b-check || failed=1; \
-	signoff run signoff/$(DESIGN)_b.toml -j $(THREADS) $(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/$(DESIGN)_b.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	exit $$failed
 
 # FLOORPLAN CANDIDATES

@@ -149,12 +149,18 @@ $(1)-picture: $$(ECO_BUILD_$(1))/6_final.gds
 $(1)-handoff: $$(ECO_BUILD_$(1))/6_final.gds
 	$$(MAKE) --no-print-directory -o $$(ECO_BUILD_$(1))/5_2_eco.odb BUILD=$$(ECO_BUILD_$(1)) handoff
 
+# The four-state check and the macro edge count run on the revision's own
+# patched sources.
 $(1)-signoff: $$(ECO_BUILD_$(1))/6_final.gds
 	failed=0; \
+	$$(MAKE) --no-print-directory xcheck XCHECK_DIR=build/xcheck_$(1) \
+		XCHECK_RTL="$$$$(python3 -c 'import json; print(" ".join(json.load(open("$$(ECO_BUILD_$(1))/design.json"))["files"]))')" || failed=1; \
+	$$(MAKE) --no-print-directory macro-edges MACRO_EDGES_DIR=build/macro_edges_$(1) \
+		MACRO_EDGES_DESIGN=$$(ECO_BUILD_$(1))/design.json || failed=1; \
 	$$(MAKE) scan-sim SCAN_ODB=$$(ECO_BUILD_$(1))/6_final.odb SCAN_DIR=build/scan_sim_$(1) || failed=1; \
 	FROZEN_START=$$(ECO_FROM_$(1))/6_final.odb FROZEN_ODB=$$(ECO_BUILD_$(1))/6_final.odb \
 		$$(OPENROAD) -exit -no_splash -threads 2 scripts/check_frozen.tcl || failed=1; \
-	signoff run signoff/$$(DESIGN)_$(1).toml -j $$(THREADS) $$(SIGNOFF_ARGS) || failed=1; \
+	signoff run signoff/$$(DESIGN)_$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_ARGS) || failed=1; \
 	exit $$$$failed
 endef
 

@@ -1245,9 +1245,10 @@ def given_patch(path, frozen, patched, register_nets):
 
     Each line is 'cell NAME MASTER PIN=REF ...', 'endpoint REGISTER REF' for
     a register's D pin, or 'drive INSTANCE@PIN REF' for a frozen net that
-    gets a new driver. A REF is net:NAME, frozen:INSTANCE@PIN, old:INSTANCE@PIN
-    (the value that a redriven net had), reg:REGISTER (a new register's
-    output), const:0 or const:1. Names are those of the frozen netlist."""
+    gets a new driver. A REF is net:NAME, frozen:INSTANCE@PIN (the net on that
+    pin, which may be an input), old:INSTANCE@PIN (the value that a redriven
+    net had), reg:REGISTER (a new register's output), const:0 or const:1.
+    Names are those of the frozen netlist."""
     def reference(text, line):
         kind, _, value = text.partition(":")
         if kind == "net":
@@ -1325,7 +1326,9 @@ def check_patch(frozen_top, patched, functions, stateful, width, inserted, regis
         if kind == "port":
             return inputs[reference[0][1]]
         name = by_database_name[reference[0][1]]
-        return driver[(name, reference[0][2])]
+        if (name, reference[0][2]) in driver:
+            return driver[(name, reference[0][2])]
+        return top["cells"][name]["connections"][reference[0][2]][0]
 
     def reconnect(name, label, bit):
         pin, index = (label.split("[")[0], int(label.split("[")[1][:-1])) if "[" in label else (label, 0)
