@@ -382,9 +382,9 @@
  
      // Parsing disabled
 @@ -2252,6 +2408,7 @@
-       "lost":     limit = 120000.0;
+       "lost":     limit = 220000.0;
        "reset":    limit = 20000.0;
-       "overflow": limit = 20000.0;
+       "overflow": limit = 320000.0;
 +      "random":   limit = 20000.0;
        default:    limit = 12000.0;
      endcase
