@@ -219,3 +219,27 @@ scripts; the fix is what B carries.
        routing, and judged by sign-off on the routed design.
      - the drop estimate at placement of both candidates in run 18, and
        sign-off's ``ir`` check on B (run 19: VDD 1.60%, VSS 1.91%)
+   * - DR19
+     - With ``res_ready`` low, 8 frames lost and a completion every cycle
+       or every second cycle, each lost-frames descriptor carried one frame
+       and the frame completing beside it was lost anew, so all 150 frames
+       of a stream were lost after 20 results had freed queue places.
+     - high
+     - A frame that completes in the cycle of the lost-frames write, and
+       one lost at the edge before it, go into that descriptor, and the
+       count clears unless it is a full batch.
+     - ``test=lost`` (its loss-end part, five frame spacings, 19 stream
+       frames kept at each)
+   * - DR20
+     - With 16-state walks and all nine lane contexts busy, a popped
+       header needed room in the header register or its skid register,
+       so after n results were taken only about 11 descriptors left the
+       queue and the 12th frame of a stream was lost with tickets free. A
+       MAC reset then left 22 results where 34 frames were dispatched.
+     - high
+     - Every descriptor takes a free ticket as soon as its header is in
+       the FIFO. A frame whose header finds no room waits in a 32-entry
+       backlog with its header kept in the FIFO, whose write pointer a MAC
+       reset sets back to the synchronized dispatch pointer.
+     - ``test=overflow`` (its ticket-drain part, n = 10 to 34, and the MAC
+       reset after 32 results)

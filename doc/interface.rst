@@ -515,8 +515,9 @@ the registers run normally. Each must be held low for at least 10 rising edges o
      - Cleared
      - Kept
    * - ``rst_mac_n`` alone
-     - capture, header FIFO, descriptor queue, lost-frame count; every
-       frame not yet dispatched is discarded and gets no result
+     - capture, descriptor queue, lost-frame count, the header FIFO's
+       entries of frames not yet dispatched; every frame not yet
+       dispatched is discarded and gets no result
      - graph, rules, port defaults, control word, counters; dispatched
        frames complete and their results are delivered
    * - ``rst_core_n`` alone

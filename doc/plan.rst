@@ -93,8 +93,11 @@ When the descriptor queue is full the frame is lost and a 32-bit saturating
 count is kept. While that count is non-zero, every completing frame is
 counted too, and whenever the queue has room one lost-frames descriptor is
 written with the count (at most 16,383, the width of the length field) and
-the count is reduced by as much. Every lost frame therefore still gets one
-result, ahead of every later frame.
+the count is reduced by as much. A frame that completes in the cycle of
+that write, and a frame lost at the edge before it, are counted into the
+same descriptor, so the episode ends at the first write that takes the
+whole count, whatever the spacing of the frames. Every lost frame
+therefore still gets one result, ahead of every later frame.
 
 Header FIFO and descriptor queue
 --------------------------------
@@ -104,7 +107,12 @@ register files (write on ``clk_mac``, read on ``clk_core``). The queue holds
 128 descriptors in flops, which is deeper than the FIFO so that frames that
 get their port default keep their place in the order. Both use binary
 pointers with a registered Gray copy that crosses through a two-stage
-``ipp_sync``. The core side compares its read pointer against the
+``ipp_sync``. The FIFO also keeps a dispatch pointer on the core side,
+which passes the header of every dispatched frame, and its Gray copy
+crosses to the write side the same way. A MAC reset alone sets the write
+pointer to that synchronized pointer rather than to zero, so headers of
+dispatched frames stay in the FIFO and the headers behind them are
+dropped. The core side compares its read pointer against the
 synchronized write pointer with no further register, which keeps the
 latency budget below.
 
@@ -151,14 +159,19 @@ Dispatch
 --------
 
 Dispatch pops descriptors in order and allocates one ticket for each
-result. For a descriptor with a header it reads the FIFO one entry ahead,
-so that the macro output is ready, and loads the entry into the header
-register, which is broadcast east on M4 and M6 to every lane. A lane that
+result, at most one a cycle, whenever a ticket is free and the frame's
+header has reached the FIFO. For a descriptor with a header it reads the
+FIFO one entry ahead, so that the macro output is ready, and loads the
+entry into the header register, which is broadcast east on M4 and M6 to every lane. A lane that
 has a free context in stage C of its ring is granted the waiting header
 (round-robin when several are free) and copies it into the context's window
 at the end of that cycle, so the header register can be refilled at the
-same edge. Frames that need no walk (no header, parsing disabled, lost
-frames) complete their ticket directly.
+same edge. When the header register and its skid register are both taken,
+or older headers still wait, a popped frame's ticket and port go into a
+32-entry backlog and its header stays in the FIFO, to be read in order as
+places free up. Every backlog entry holds an incomplete ticket, so 32
+entries always suffice. Frames that need no walk (no header, parsing
+disabled, lost frames) complete their ticket directly.
 
 A configuration packet is held in the header register until every older
 ticket is complete, then executed, and answered through its own ticket.
@@ -329,11 +342,14 @@ so every register can be a scan flop (no ASAP7 scan flop has an
 asynchronous clear). Each domain also synchronizes the other domain's reset:
 
 * the MAC side (capture, FIFO and queue write pointers) is reset by either
-  reset;
-* the read side of the FIFO and the queue, with dispatch's prefetch, is
-  reset by either reset;
-* everything else in the core domain is reset by ``rst_core_n`` only, so a
-  MAC reset alone lets dispatched frames complete.
+  reset, and the FIFO's write pointer goes back to the synchronized
+  dispatch pointer rather than to zero;
+* the read side of the queue and dispatch's run of lost results are reset
+  by either reset, and the FIFO's output is held empty during either;
+* everything else in the core domain, the FIFO's read and dispatch
+  pointers and dispatch's backlog and header path among it, is reset by
+  ``rst_core_n`` only, so a MAC reset alone lets dispatched frames
+  complete.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -346,7 +362,9 @@ back to the core side (up to 3 ``clk_core`` edges), while the core side's
 own reset (3 ``clk_core`` edges) clears the read pointers, whose cleared
 value reaches the MAC side in 3 more ``clk_mac`` edges. That is 7
 ``clk_mac`` edges plus 3 ``clk_core`` edges, about 12 ns. The same chain
-holds for ``rst_mac_n`` with the clocks exchanged. The specification asks for
+holds for ``rst_mac_n`` with the clocks exchanged. A MAC reset alone also
+has the dispatch pointer, frozen once the core side sees the reset, cross
+to the MAC side, load the write pointer and cross back, about 11.1 ns. The specification asks for
 at least 10 ``clk_mac`` edges and 13 ``clk_core`` edges (12.8 and 13 ns at
 the functional rates), with both clocks running.
 

@@ -76,7 +76,8 @@ module config_read_proof (
   assign in_flight = lane_held[0] + lane_held[1] + lane_held[2]
                    + 6'(dut.u_classifier.match_valid) + 6'(dut.u_dispatch.done_valid)
                    + 6'(dut.u_dispatch.read_pending) + 6'(dut.u_dispatch.skid_valid)
-                   + 6'(dut.u_dispatch.header_held);
+                   + 6'(dut.u_dispatch.header_held)
+                   + (dut.u_dispatch.backlog_tail - dut.u_dispatch.backlog_head);
 
   // PROPERTIES
   logic [1:0] state;
