@@ -1900,6 +1900,7 @@ module hosho_ipp_tb;
     $display("lost: %0d LOST results", source_count[SOURCE_LOST]);
     if (source_count[SOURCE_LOST] <= 16383)
       error("lost: the count did not pass 16383");
+    lost_limit_cases();
   endtask
 
   // LOSS EPISODE END AND TICKET DRAIN
@@ -2028,6 +2029,179 @@ module hosho_ipp_tb;
       read_counters();
       drain();
     end
+  endtask
+
+  // LOST COUNT AT THE DESCRIPTOR LIMIT
+  localparam int BATCH_LIMIT = 16383;    // frames in one lost-frames descriptor
+  // When a freed place reaches capture is not fixed, so the search below only
+  // bounds it, at 15 clk_mac edges after the result.
+  localparam int ROOM_SEARCH = 16;
+  frame_record timed [$];
+  frame_record room_pairs [$];
+  int room_edge = -1;
+
+  // Core and MAC edges line up the same way once in every common period
+  function automatic longint common_period_ps();
+    longint core_ps;
+    longint mac_ps;
+    longint a;
+    longint b;
+    longint rest;
+    core_ps = longint'(core_period * 1000.0);
+    mac_ps = longint'(mac_period * 1000.0);
+    a = core_ps;
+    b = mac_ps;
+    while (b != 0) begin
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return core_ps / a * mac_ps;
+  endfunction
+
+  // Takes one result at a fixed place after a clk_core edge of one phase of clk_mac,
+  // and puts count one-beat frames on the bus from the given clk_mac edge after it.
+  // The place that the result frees then comes at the same edge every time.
+  task automatic timed_take(int first_edge, int count);
+    frame_record frame;
+    longint common_ps;
+    longint phase_ps;
+    realtime now;
+    timed.delete();
+    common_ps = common_period_ps();
+    phase_ps = longint'(core_period * 500.0) % common_ps;
+    // The time is copied first, because Verilator rounds $realtime to whole
+    // nanoseconds inside a cast.
+    do begin
+      @(posedge clk_core);
+      now = $realtime;
+    end while (longint'(now * 1000.0) % common_ps != phase_ps);
+    #(core_period / 4.0);
+    ready_budget = 1;
+    ready_mode = READY_COUNTED;
+    for (int edge_index = 0; edge_index < first_edge + count; edge_index++) begin
+      @(negedge clk_mac);
+      if (edge_index >= first_edge) begin
+        paced_port = (paced_port + 1) % 8;
+        frame = maker.six_state(paced_port, rng.range(1, 32));
+        send(frame);
+        timed.push_back(frame);
+      end
+    end
+    while (ready_budget > 0)
+      @(posedge clk_core);
+    ready_mode = READY_LOW;
+    mac_cycles(40);
+  endtask
+
+  // Stall from an empty block until the queue is full, with no frame lost
+  task automatic fill_queue();
+    ready_mode = READY_LOW;
+    paced.delete();
+    paced_frames(HOLD_CAPACITY, 1, 32, 2, 2, 1'b1);
+    mac_cycles(400);
+  endtask
+
+  // Waits for the result of every frame sent. A frame left without one is an
+  // error, and it is taken off so that the run can go on.
+  task automatic collect(string name);
+    int quiet;
+    wait_sent();
+    ready_mode = READY_HIGH;
+    quiet = 0;
+    while (expected.size() > 0 && quiet < 1000) begin
+      @(posedge clk_core);
+      quiet = res_valid ? 0 : quiet + 1;
+    end
+    if (expected.size() > 0) begin
+      error($sformatf("%s: %0d frames got no result, from %s on", name, expected.size(), frame_text(expected[0])));
+      expected.delete();
+    end
+    core_cycles(8);
+  endtask
+
+  task automatic lost_limit_cases();
+    frame_record held [$];
+    frame_record stream [$];
+    string name;
+    int lost_before;
+    int results_before;
+
+    // First free place after one result, searched with a pair of frames one
+    // edge later each time. The pair before the place has its first frame lost
+    // alone at the edge before the write and its second completing in the write
+    // cycle. Ports differ within a pair, so a swap shows in the results. Once a
+    // frame is kept, the one behind it is lost and waits, and from then on each
+    // new place goes to frames that wait.
+    name = "room search";
+    drain();
+    results_before = data_results;
+    fill_queue();
+    held = paced;
+    room_pairs.delete();
+    for (int first_edge = 0; first_edge < ROOM_SEARCH; first_edge++) begin
+      timed_take(first_edge, 2);
+      room_pairs = {room_pairs, timed};
+    end
+    collect(name);
+    check_held(name, held);
+    room_edge = -1;
+    for (int first_edge = 0; first_edge < ROOM_SEARCH; first_edge++) begin
+      frame_record first;
+      frame_record second;
+      first = room_pairs[2 * first_edge];
+      second = room_pairs[2 * first_edge + 1];
+      if (!first.answered || !second.answered)
+        continue;
+      // A frame right behind a lost one is lost too, and one result frees one place.
+      if (!kept(first) && kept(second))
+        error($sformatf("%s: %s kept behind the lost frame before it", name, frame_text(second)));
+      if (kept(first) && kept(second))
+        error($sformatf("%s: %s and the frame before it both kept after one result", name, frame_text(second)));
+      if (room_edge < 0 && kept(first))
+        room_edge = first_edge;
+      if (room_edge >= 0 && first_edge > room_edge && (kept(first) || kept(second)))
+        error($sformatf("%s: %s kept while lost frames waited", name, frame_text(kept(first) ? first : second)));
+    end
+    $display("%s: first free place at clk_mac edge %0d after the result", name, room_edge);
+    if (room_edge < 1)
+      fatal($sformatf("bench: %s: no free place between clk_mac edges 1 and %0d", name, ROOM_SEARCH - 1));
+    if (data_results - results_before != held.size() + room_pairs.size())
+      error($sformatf("%s: %0d results for %0d frames", name, data_results - results_before,
+                      held.size() + room_pairs.size()));
+
+    // The count reaches the limit with every frame waiting, then one frame is
+    // lost at the edge before the write and one completes in its cycle. The
+    // descriptor takes 16383 and the other two wait, so every frame behind the
+    // held ones is lost, each with one result.
+    name = "lost count at the limit";
+    lost_before = source_count[SOURCE_LOST];
+    results_before = data_results;
+    fill_queue();
+    held = paced;
+    paced.delete();
+    paced_frames(BATCH_LIMIT, 1, 32, 0, 0, 1'b1);
+    stream = paced;
+    mac_cycles(40);
+    timed_take(room_edge - 1, 2);
+    stream = {stream, timed};
+    collect(name);
+    check_held(name, held);
+    foreach (stream[i])
+      if (stream[i].answered && kept(stream[i])) begin
+        error($sformatf("%s: %s kept, expected LOST", name, frame_text(stream[i])));
+        break;
+      end
+    $display("%s: %0d LOST results for %0d lost frames", name, source_count[SOURCE_LOST] - lost_before,
+             stream.size());
+    if (source_count[SOURCE_LOST] - lost_before != BATCH_LIMIT + 2)
+      error($sformatf("%s: %0d LOST results, expected %0d", name, source_count[SOURCE_LOST] - lost_before,
+                      BATCH_LIMIT + 2));
+    if (data_results - results_before != held.size() + stream.size())
+      error($sformatf("%s: %0d results for %0d frames", name, data_results - results_before,
+                      held.size() + stream.size()));
+    read_counters();
+    drain();
   endtask
 
   // Stall from an empty block, after which 34 frames are complete and 128 wait in the queue
