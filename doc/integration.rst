@@ -253,3 +253,22 @@ and ``make b-handoff`` the same views of stepping B in
 ``build/hosho_ipp_b/handoff``.
 Both SRAM views have typical-only timing, so every figure on a path
 through a macro is an estimate.
+
+Each mode SDC (``hosho_ipp_func.sdc`` and ``hosho_ipp_shift.sdc``) is
+written by OpenSTA's ``write_sdc`` from the mode as the sign-off run reads
+it, on that revision's final database and parasitics at SS. It sources no
+other file and holds the mode's clocks, uncertainties, derates, case
+analysis, drivers, loads, port delays and exceptions as literal values,
+in the kit Liberty's units (ps and fF), which its first line names.
+Each port delay counts from the clock pin of the register whose arrival
+at SS is nearest the mean (``-reference_pin``), and that pin belongs to
+the delivered netlist of the same revision. At TT and FF the sign-off run
+picks the register nearest that corner's own mean, so port slack read at
+those corners with the delivered file can differ slightly from the
+sign-off figure.
+
+``make handoff`` reads each delivered SDC alone in OpenSTA with the
+delivered netlist and the kit's Liberty, once at SS and once at FF. It
+fails on any warning or error, on a clock, period or constraint count
+that differs from the mode's own session, and on a file that does not
+come out unchanged when written again.

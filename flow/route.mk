@@ -6,7 +6,7 @@ route_run = $(PNR_ENV) PNR_ECO_REROUTE=$(ECO_REROUTE) FLOW_HOME=$(FLOW_HOME) PNR
 	PNR_DONT_USE='$(DONT_USE)' QT_QPA_PLATFORM=offscreen TMPDIR=/tmp $(2) \
 	$(OPENROAD) -exit -no_splash -threads $(THREADS)
 
-.PHONY: tree cts grt route eco-timing finish gds views handoff
+.PHONY: tree cts grt route eco-timing finish gds views handoff check-mode-sdc
 
 # CLOCK TREE
 # The tree, the scan order on it and the repair are stages of their own, so
@@ -139,7 +139,26 @@ $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/views.sha256
 
 # HAND-OFF
 HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+STA ?= sta
 
+# A mode SDC is read alone in plain sta with the kit's Liberty and the
+# given netlist, once at SS and once at FF. Its clocks and constraint
+# counts are held to those of the mode's own session, and written again it
+# must come out unchanged.
+sdc_check = failed=0; \
+	mkdir -p $(BUILD)/sdc_check; \
+	for corner in ss ff; do \
+		CHECK_SDC=$(1) CHECK_FIGURES=$(2) CHECK_NETLIST=$(3) CHECK_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+			CHECK_READBACK=$(BUILD)/sdc_check/$$(basename $(1) .sdc)_$$corner.sdc \
+			$(STA) -no_splash -exit scripts/check_mode_sdc.tcl 2>&1 \
+			| tee $(BUILD)/sdc_check/$$(basename $(1) .sdc)_$$corner.log || failed=1; \
+	done; \
+	test $$failed = 0
+
+# Each mode SDC is written by the timer from the mode as the sign-off run
+# reads it on the final database, so that it sources nothing and holds
+# the register clock pins that at_mean_arrival chose.
 handoff: $(BUILD)/6_final.gds $(FINAL_FILES) $(VIEW_FILES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
@@ -149,6 +168,17 @@ handoff: $(BUILD)/6_final.gds $(FINAL_FILES) $(VIEW_FILES)
 	cp $(BUILD)/6_final.v $(HANDOFF)/$(DESIGN).v
 	cp $(BUILD)/6_final_ss.spef $(HANDOFF)/$(DESIGN)_ss.spef
 	cp $(BUILD)/6_final_ff.spef $(HANDOFF)/$(DESIGN)_ff.spef
-	cp constraints/func.sdc $(HANDOFF)/$(DESIGN)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_SDC=$(HANDOFF)/$(DESIGN)_$$mode.sdc HANDOFF_FIGURES=$(BUILD)/sdc_$$mode.figures \
+			$(call route_run,$$mode.sdc) -log $(BUILD)/6_sdc_$$mode.log $(PNR_SCRIPTS)/write_mode_sdc.tcl; \
+		$(call sdc_check,$(HANDOFF)/$(DESIGN)_$$mode.sdc,$(BUILD)/sdc_$$mode.figures,$(HANDOFF)/$(DESIGN).v); \
+	done
 	cp $(BUILD)/scan_chains_tree.tsv $(HANDOFF)/$(DESIGN)_scan_chains.tsv
+
+# One mode SDC against the hand-off netlist, for example a file that must
+# fail (tests/cases/copied_func.sdc)
+CHECK_SDC ?= $(HANDOFF)/$(DESIGN)_func.sdc
+CHECK_MODE ?= func
+
+check-mode-sdc:
+	$(call sdc_check,$(CHECK_SDC),$(BUILD)/sdc_$(CHECK_MODE).figures,$(HANDOFF)/$(DESIGN).v)
