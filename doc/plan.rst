@@ -503,11 +503,15 @@ needs a reason from a report, a review or a failing test, written in its
 commit message, and the two functional changes are made as ECOs on the
 routed database.
 
-One such change was made. The macro clock gates (commit ef40ac7) were
+Two such changes were made. The macro clock gates (commit ef40ac7) were
 added after freeze because the power report of run 09 gave 63.9 of
 88.1 mW to the macros and its drop report failed at the FIFO macros. The
 whole bench, coverage, mutants, the four-state check and the scan shift
-simulation were run again on it (run 10).
+simulation were run again on it (run 10). The capture and dispatch mends
+(commits ad55740 and 362dd05) follow from the bench's loss-end and
+ticket-drain parts, which failed on the frozen RTL (DR19, DR20). Their
+coverage is 99.8% of lines and 99.6% of branches, and the base and B were
+laid out again from them (run 24).
 
 Netlist freeze
 --------------
@@ -526,6 +530,12 @@ the base is the same region as before; the make rules gained variables
 that the base leaves at their old values. ``make signoff`` from a clean
 checkout compares the base's and the ECO revisions' DEF and netlists with
 release 1.1.
+
+The mends of run 24 changed the base's RTL after this freeze, so the base
+was synthesized and laid out again in the same outline, with the same
+pins, macro places, grid and clock structure, and ``make`` now rebuilds
+the base from the mended RTL. Release 1.1's databases come from a47a7f2's
+sources. The ECO revisions start from the new base database.
 
 ECO room
 --------

@@ -35,7 +35,10 @@ leaves),
 `22 <22_eco_leaf_order.rst>`_ (the same clean folder at the commit that
 orders the ECO stage's clock leaves by name),
 `23 <23_clean_final.rst>`_ (``make signoff`` over all four configurations
-from a clean checkout of the final flow; ``--release`` on B).
+from a clean checkout of the final flow; ``--release`` on B),
+`24 <24_mends_four.rst>`_ (capture and dispatch mends: the base and
+``eco1`` laid out and signed off again, ``eco2``'s written patch stale, B
+stopped in its timing ECO).
 Sign-off figures of the last recorded run are in ``signoff.csv``.
 
 .. list-table::
@@ -257,3 +260,12 @@ Sign-off figures of the last recorded run are in ``signoff.csv``.
      - 0
      - 0
      - as runs 10, 11, 15, 19; DEF and netlists release 1.1's and run 19's
+   * - `24 <24_mends_four.rst>`_
+     - d21782f
+     - clean checkout, finished by hand: base PASS, eco1 running, eco2 patch stale, B stopped in its timing ECO
+     - base +7.9, eco1 +7.9 (flow)
+     - 0
+     - base +5.2, eco1 +5.2 (flow) at FF
+     - 0
+     - 0
+     - base 60,559 synthesized cells, 46.56% at floorplan

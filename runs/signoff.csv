@@ -2,19 +2,19 @@ name,figure,value
 hosho_ipp,bench_cycles,3110
 hosho_ipp,bench_header_interval_cycles,2
 hosho_ipp,bench_header_latency_cycles,29
-hosho_ipp,cell_area_um2,10726.5
+hosho_ipp,cell_area_um2,10937.7
 hosho_ipp,core_area_um2,33425.8
 hosho_ipp,die_area_um2,35285
-hosho_ipp,excepted_endpoints,1076
+hosho_ipp,excepted_endpoints,1564
 hosho_ipp,exceptions,16
-hosho_ipp,hold_slack_ns,0.005479
+hosho_ipp,hold_slack_ns,0.005213
 hosho_ipp,max_delays_ns,1
 hosho_ipp,period_ns,1
-hosho_ipp,power_mw,58.3144
-hosho_ipp,setup_slack_ns,0.006311
-hosho_ipp,synth_cells,59434
-hosho_ipp,timed_endpoints,66290
-hosho_ipp,wire_length_um,643431
+hosho_ipp,power_mw,58.7335
+hosho_ipp,setup_slack_ns,0.007853
+hosho_ipp,synth_cells,60559
+hosho_ipp,timed_endpoints,67534
+hosho_ipp,wire_length_um,661678
 hosho_ipp_b,bench_cycles,3110
 hosho_ipp_b,bench_header_interval_cycles,2
 hosho_ipp_b,bench_header_latency_cycles,29

@@ -13,19 +13,19 @@ for metal-only changes.
 ![Routed layout](doc/images/routed.png)
 
 The picture is the final routed database of the base revision
-(`6_final.odb`, run 10, commit a47a7f2): capture and the two header FIFO
+(`6_final.odb`, run 24, commit d21782f): capture and the two header FIFO
 columns on the west, the three lane macros flush with the north edge,
 results leaving on the east, test pins on the south.
 `doc/images/congestion.png` is the global-route congestion map of the same
 run. Both are written by the flow (`save_image` in `finish.tcl` and
 `route.tcl`) and scaled to 640 pixels with ImageMagick's `convert`.
-`doc/images/eco2_cells.png` shows the final `eco2` database of run 15 with
-its 149 new instances highlighted (`make eco2-picture`, scaled to 800
-pixels).
+`doc/images/eco2_cells.png` shows the final `eco2` database of run 15,
+before the mends, with its 149 new instances highlighted (`make
+eco2-picture`, scaled to 800 pixels).
 
 ![Stepping B, routed](doc/images/b_routed.png)
 
-Stepping B's final routed database (run 19): the base's three lane
+Stepping B's final routed database of run 19, before the mends: the base's three lane
 columns in a die of 203.904 x 146.88 um, with capture and dispatch
 narrowed. `doc/images/b_congestion.png` is its global-route congestion
 map, and `doc/images/b_congestion_a.png` and `b_congestion_b.png` those of
@@ -37,74 +37,80 @@ There are four configurations: the base, `eco1` (overrun stop, on the
 base), `eco2` (PCP trust, on `eco1`) and stepping B (`hosho_ipp_b`, both
 changes in the RTL, implemented afresh in a smaller tile with spare cells).
 
-* The base is **signed off**. `make signoff` from a clean checkout ended in
-  `SIGNOFF PASS`, and all own checks passed (run 10, commit a47a7f2, and
-  again in runs 14, 16, 21 and 23). Netlist freeze is declared at
-  a47a7f2 (`doc/plan.rst`).
-* `eco1` is **signed off** (runs 11, 14, 16, 21, 22 and 23).
-* `eco2` is **signed off** (runs 15, 16, 22 and 23). Its patch is a
-  netlist written on the frozen nets and proved by the flow, and adds 149
-  instances against the limit of 150.
-* Stepping B is **not signed off**: its sign-off passes 29 checks and
-  every own check passes, and only `equiv` fails, on its spare flops,
-  which stands as a `tool:` row in `signoff/pending`. With that row the
-  sign-off run gives `SIGNOFF OPEN hosho_ipp_b: 29 passed; open: equiv`
-  (runs 20 to 23). Its die is 29,949.4 um2 against the goal of
-  30,000 um2 (the base's is 35,285 um2). B is a derivative outside the
-  base tile's 46% starting utilization: it starts at 54.04%, the figure of
-  its own outline derivation, which its floorplan check holds. The base and
-  its ECO revisions remain the tile that meets the requirements' outline.
-* `make signoff THREADS=4` from a clean checkout of f5cd77b, whose flow,
-  checks and `Makefile` are those of the final commit, with an empty
-  `build/`, HOME and environment (run 23), ran to the end in 3 hours 41
-  minutes: `SIGNOFF PASS` on the base, `eco1` and `eco2`, `SIGNOFF OPEN`
-  on B with only the `tool:` row, and every own check passing on all
-  four. It rebuilt the DEF and netlists of the base, `eco1` and `eco2`
-  byte for byte those of release 1.1, and B's byte for byte those of run
-  19. Run 21 (at 70f8fd5) had rebuilt `eco2` with three new registers on
-  other clock leaves, because the ECO stage broke ties between leaves in
-  an order of memory addresses; commit df10adb orders them by name (run
-  22).
-* Open: B's `equiv` (`tool:` row), and so `SIGNOFF PASS` on B and its
-  release bars; B's thin hold margin; the memory that the last step of
-  `make signoff` needs (see "Known weaknesses").
+The capture and dispatch mends of run 24 (commits ad55740 and 362dd05) are
+in the base sources, so they reach `eco1`, `eco2` and B through the
+patched copies, and the base and B were laid out again from them (run 24,
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` at d21782f, finished by
+hand in the same folder; see `runs/24_mends_four.rst`).
 
-| Target | Goal | Base (run 10, a47a7f2) | eco1 (run 11, 4421539) | eco2 (run 16, 2b6a820) | B (run 19, 5b5a666; runs 21 and 23) |
+* The base is **signed off** on the mended sources: `SIGNOFF PASS
+  hosho_ipp: 28 passed` (not applicable: lock, frozen, antenna, levels,
+  faults, and record, which `--record` wrote). Its own checks passed:
+  `XCHECK PASS` for both reset orders, `MACRO EDGES PASS`, `SCAN PASS`
+  on the final database, and the floorplan check with 0 failed items and
+  one listed miss (below).
+* `eco1` was laid out again on the new base by its ECO stage (16 cells
+  added, 0 moved, the patch proved). Its own checks passed on its patched
+  sources and final database (`XCHECK PASS`, `MACRO EDGES PASS`,
+  `SCAN PASS`, frozen check 0 failed). Its sign-off run had passed every check it had reached (12 of them) and was still running when this was written.
+* `eco2` is **not rebuilt** on the new base. Its written patch
+  (`eco/eco2_cells.txt`) names cells of the old frozen netlist, and with
+  the mends synthesis renamed and restructured the lanes, the classifier
+  and the configuration block, so the patch stops on its first missing pin
+  (`g_lane[1].u_lane/_10139_`). It has to be written again. A patch derived by the flow's
+  own methods (`runeco` and the copied cone) was proved but has 192 gates
+  and 48 flops, 240 instances against the limit of 150, and read -87.7 ps
+  of setup before its route, so that trial was stopped. `eco2`'s release
+  1.2 layout stands for the revision before the mends only.
+* Stepping B is **not signed off**. Run 24 laid it out from the mended
+  sources through detailed routing (0 violations) and stopped it in the
+  first pass of its timing ECO, for want of time and memory beside the
+  base's and the ECO revisions' runs. Its sign-off run was not made. Its
+  `equiv` row in `signoff/pending` stays from run 23 (35 spare scan flops
+  undecided, `tool:`), untried on the new layout.
+* Starting utilization is a listed miss of the floorplan check: the mends
+  add 1,125 synthesized cells to outlines that stay as they are, since the
+  base's die is within 15 um2 of its 35,300 um2 limit and B's within 51 um2
+  of its 30,000 um2 goal. The base starts at 46.56% against 46%, B at
+  54.81% against its planned 54.04%.
+* Release 1.2 (below) holds the configurations before the mends. No
+  release has been made from run 24.
+
+| Target | Goal | Base (run 24, d21782f) | eco1 (run 24) | eco2 | B (run 24, through routing) |
 |---|---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +6.3 ps | setup +6.3 ps | setup +6.1 ps | setup +14.8 ps |
-| MAC clock | 781.25 MHz | met | met | met | met |
-| hold | 0 at SS, TT and FF, both modes | +5.5 ps at FF | +5.5 ps at FF | +5.5 ps at FF | +3.0 ps at FF |
-| scan shift | 100 MHz | setup +129.2 ps | setup +129.2 ps | setup +129.2 ps | setup +140.8 ps |
-| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 | 2.00 |
-| header latency | at most 32 cycles | 29 | 29 | 29 | 29 |
-| utilization at floorplan | 46% (B: its derivation) | 46.02% | same outline | same outline | 54.04% |
+| core clock | 1.0 GHz at SS, 5% OCV | setup +7.9 ps | +7.9 ps (flow) | not rebuilt | not run |
+| MAC clock | 781.25 MHz | met | not judged yet | not rebuilt | not run |
+| hold | 0 at SS, TT and FF, both modes | +5.2 ps at FF | +5.2 ps (flow) | not rebuilt | not run |
+| scan shift | 100 MHz | setup +150.4 ps | not judged yet | not rebuilt | not run |
+| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 (bench on the patched sources) | 2.00 (bench) |
+| header latency | at most 32 cycles | 29 | 29 | 29 (bench) | 29 (bench) |
+| utilization at floorplan | 46% (B: its derivation, 54.04%) | **46.56%, miss** | same outline | same outline | **54.81%, miss** |
 | aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.401, 35,285 um2 | same | same | 1.400, 29,949.4 um2 |
-| SLVT share | at most 28% | 19.2% of 63,552 cells | 19.2% of 63,564 cells | 19.2% of 63,713 cells | 18.0% of 65,092 cells |
-| size | about 50,000 instances, 11 macros | 59,434 synthesized cells, 11 macros | 59,592 synthesized | 59,467 synthesized | 59,467 synthesized, 630 spare cells |
-| ECO size | at most 150 added, 400 moved | | 16 added, 0 moved | 149 added, 0 moved | in the RTL |
-| M7 holds | every third track | 1,150 of 3,449 tracks | same | same | 1,062 of 3,186 tracks |
-| static IR drop | 2.5% per rail | VDD 1.55%, VSS 1.78% | VDD 1.55%, VSS 1.77% | VDD 1.55%, VSS 1.77% | VDD 1.60%, VSS 1.91% |
-| workload power (TT) | | 58.3 mW | 57.4 mW | 57.5 mW | 57.5 mW |
-| DRC, LVS, routing | clean | clean | clean | clean | clean |
-| coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 100% lines and branches | 100% lines and branches | 100% lines and branches |
-| sign-off verdict | `SIGNOFF PASS` | PASS | PASS | PASS | OPEN: `equiv` on the spare flops (`tool:` row) |
+| SLVT share | at most 28% | 20.2% of 64,535 cells | not measured | not rebuilt | not measured |
+| size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 60,559 synthesized, 16 added | not rebuilt | not measured |
+| ECO size | at most 150 added, 400 moved | | 16 added, 0 moved | written patch stale; a derived one had 240 | in the RTL |
+| M7 holds | every third track | 1,150 of 3,449 tracks | same | not rebuilt | not measured |
+| static IR drop | 2.5% per rail | 1.78% (worst rail) | not judged yet | not rebuilt | not run |
+| workload power (TT) | | 58.7 mW | not judged yet | not rebuilt | not run |
+| DRC, LVS, routing | clean | clean | LVS and routing clean; DRC not judged yet | not rebuilt | detailed route 0 violations |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | not run | not run |
+| sign-off verdict | `SIGNOFF PASS` | PASS | running | not run | not run |
 
-The base and `eco1` figures are those of their first records. Runs 16,
-21 and 23 rebuilt both byte for byte, so they stand for those runs too,
-as `eco2`'s stand for run 23.
-B's figures are from its sign-off run in the working build (run 19, the
-databases of commit 5b5a666's flow); run 21 rebuilt B's DEF and netlist
-byte for byte and its sign-off gave the same figures, as did run 23's. `signoff/pending` holds one row, a
-`tool:` row for B: sign-off's `equiv` leaves 35 of B's 84 spare scan flops
-undecided, since the synthesized netlist cannot hold them. Each has D
+The figures are those of the sign-off runs of run 24, in the folder of its
+clean checkout (`runs/24_mends_four.rst`); B's floorplan figure is that of
+its first floorplan. The figures of release 1.2, before the mends, are in
+`runs/23_clean_final.rst`. `signoff/pending` holds one row, a `tool:` row
+for B: sign-off's `equiv` left 35 of B's 84 spare scan flops undecided in
+runs 19 to 23, since the synthesized netlist cannot hold them. Each has D
 tied low and its output on scan inputs only; the spare item of B's
 floorplan check proves that and the scan shift simulation passes through
-them, and every other register of B is proved.
+them. The row was not tried on B's new layout.
 
 ### Stepping B against the base
 
-Figures of the final databases: the base from run 10 (equal to run 16's),
-B from run 19 (commit 5b5a666, equal to runs 21 and 23). Setup and hold are sign-off's, drop and power
+Figures of the final databases before the mends: the base from run 10
+(equal to run 16's), B from run 19 (commit 5b5a666, equal to runs 21 and
+23). Setup and hold are sign-off's, drop and power
 sign-off's at the workload; wire length is the detailed router's total;
 hold buffers are the cells that the flow's hold repair named `hold*`.
 
@@ -185,8 +191,9 @@ its spare cells. On fresh clones with an empty HOME and environment it
 passed on commit 5ca1fff in 12 minutes 10 seconds with the machine to
 itself, on commit 5b5a666 in 18 minutes 31 seconds beside the clean
 run of run 20 and two sign-off runs, and on commit df10adb in 17 minutes
-6 seconds beside run 22's ECO stage and the base's sign-off. Other
-targets:
+6 seconds beside run 22's ECO stage and the base's sign-off, and on
+commit 2ff0475 (the flow and checks of the final commit) in 24 minutes 52
+seconds beside run 24's sign-off runs. Other targets:
 
 | Target | Does |
 |---|---|
@@ -196,9 +203,9 @@ targets:
 | `make grt route eco-timing` | global route with repair, detailed route, timing ECO |
 | `make finish gds` | fill, final database, SPEF, reports, GDS |
 | `make eco1`, `make eco2` | an ECO revision: patched sources, their synthesis, the netlist patch on the routed database, fill and GDS |
-| `make eco1-signoff`, `make eco2-signoff` | scan shift simulation and sign-off of a revision |
+| `make eco1-signoff`, `make eco2-signoff` | four-state check and macro edge count on the revision's patched sources, scan shift simulation, frozen check and sign-off of a revision |
 | `make eco2-picture` | the revision's final database with its new cells highlighted |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, mode SDCs and chain table of every revision |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, mode SDCs and chain table of every revision. Each mode SDC is written by OpenSTA from the revision's final database with literal values, sources no other file, and is read back alone with the delivered netlist as a check |
 | `make xcheck` | four-state reset simulation of the RTL in Icarus |
 | `make scan-sim` | shift through every scan chain of a netlist |
 | `make macro-edges` | macro clock edges per frame on the line-rate workload |
@@ -233,6 +240,17 @@ and sign-off beside the two ECO sign-off runs. Free memory stayed at 17
 GB of 47 or more until that last step, where it fell to 0 GB in one
 sample of run 21 and to 3 GB in run 23 (see "Known weaknesses"). `make b-handoff` wrote B's views in the
 working build (run 19's databases).
+
+Run 24 ran at `THREADS=8` (`SIGNOFF_JOBS` keeps each sign-off run at four
+jobs). From its first start at 01:04, with three restarts that took over
+the finished stages, the base wrote its GDS at 03:28 beside B's flow, and
+B finished detailed routing at about the same time, but its timing ECO,
+which routes the whole block again, was still in its first pass 45
+minutes later. Run 24 therefore finished by hand in its folder, and no `make
+signoff` has run to the end on the mended sources. `make handoff` has not
+been run on run 24's databases. The mode SDC writer and check passed on a
+base built in a scratch folder from the sources before the mends, with
+the stage scripts' thread counts lowered to four.
 
 The own checks cover what the command does not measure. On the final base
 database of run 10 they gave `SCAN PASS` (16 chains, 966 to 1,022 flops),
@@ -280,8 +298,12 @@ These were found by tests, by probes or by reasoning, and stay open:
   that step can fail for want of memory; `make eco-signoff` and then
   `make b-signoff` redo it one run at a time, on the databases that
   `make signoff` built. This was not tried on a smaller machine.
-  The target was not changed, so that run 23 stays the run of the final
-  flow.
+  Run 24 started the base's sign-off run by hand beside B's timing ECO
+  and the `eco1` stage, and free memory fell to 1.3 GB, where a watchdog
+  stopped the sign-off run. `make signoff` starts the base's sign-off run
+  only after B's flow for this reason, which puts B's whole flow ahead of
+  the ECO revisions' sign-off; at `THREADS=8` on this machine that order
+  did not fit in one session (run 24).
 * B's floorplan script repeats about 100 lines of the base's
   (`flow/b/floorplan.tcl`), since the base's stage script is kept as it
   is so that the base rebuilds byte for byte. The cell-area loop of the
@@ -303,21 +325,36 @@ These were found by tests, by probes or by reasoning, and stay open:
 * The header FIFO macro's `wmask_in` polarity is not stated in its views.
   We drive it high as a write enable for every bit, and our model assumes
   the same, so the bench cannot catch the opposite polarity.
-* Three mutants survive in run 10. Mutant 107 (`config_read` inverted in
-  dispatch) changes a register that is only read when its value cannot
-  differ; the SBY proof in `tests/proofs` stopped undecided at PDR frame
-  15 after 25 minutes, so it is not shown equivalent. Mutant 109 (the lane
-  grant's round-robin pointer held) only moves results in time, by up to
-  seven cycles in `test=random`, within every order, latency and interval
-  rule of the specification, so no test of ours can tell it apart.
-  Mutant 9 (a FIFO macro's `wen_in` stuck high) changes nothing visible,
-  because the same enable opens that macro's write clock.
+* Three mutants survive (numbers of the mended RTL). Mutant 108
+  (`config_read` inverted in dispatch) changes a register that is only
+  read when its value cannot differ; the SBY proof in `tests/proofs`
+  stopped undecided at PDR frame 20 at its one-hour limit (`make proof` on
+  the mended RTL, run 24), so it is not shown equivalent. Mutant 110 (the
+  lane grant's round-robin pointer held) only moves results in time, by up
+  to seven cycles in `test=random`, within every order, latency and
+  interval rule of the specification, so no test of ours can tell it
+  apart. Mutant 9 (a FIFO macro's `wen_in` stuck high) changes nothing
+  visible, because the same enable opens that macro's write clock.
 * Verilator gives the macro models' X a random fixed value, so the bench
   with X-driving models shows that no consumer relies on held read data,
   not four-state behaviour.
 * The bench judges `FIFO_FULL` and `LOST` loosely during random traffic,
   because it cannot see the FIFO. Only the four stalls from an empty block
   in `test=overflow` check the exact boundary (162 frames).
+* The sign-off bench takes at most 12 runs, so the loss-end and lost-limit
+  parts run at the end of `test=lost` and the ticket-drain part at the end
+  of `test=overflow`. The lost-limit part aims a frame at the `clk_mac`
+  edge at which a freed queue place reaches capture, found by a search in
+  the same run (edge 2). If that aim were off, the part would stop telling
+  a full batch of 16,383 apart without failing.
+* A dispatched frame's header now stays in the FIFO until a lane context
+  can take it, so under a long stall `FIFO_FULL` can come a few frames
+  earlier than before the dispatch mend. The specification allows it, and
+  the held-block checks in `test=overflow` still find 162 frames kept.
+* With the lost count held at 2^32 - 1 and one more frame lost at the edge
+  before a lost-frames write, that frame is counted once more, so one
+  `LOST` result too many comes out. It needs more than 2^32 - 1 lost
+  frames in one stall, which the interface excludes. No test reaches it.
 * `make xcheck` can miss a missing reset on a flop that only steers an
   `if`, because Icarus takes the else branch on an unknown condition.
 * A configuration read that returns `0xFFFF` looks like a rejected packet.
@@ -344,10 +381,15 @@ These were found by tests, by probes or by reasoning, and stay open:
   It has no timing repair after its route and no hold repair at all. The
   three hold buffers of `eco2` are written into its patch netlist, after a
   sign-off run found two new flops 2.1 and 1.6 ps short at FF (run 15).
-* `eco/eco2_cells.txt` names cells and pins of the frozen `eco1` netlist.
-  Any change to the base or `eco1` netlist breaks it: the parser stops on a
-  pin that is gone, and the patch check on a changed function, but the
-  patch then has to be written again.
+* `eco/eco2_cells.txt` names cells and pins of the frozen `eco1` netlist
+  of release 1.1. A change to the base netlist breaks it: the parser stops
+  on a pin that is gone, and the patch check on a changed function. The
+  mends of run 24 renamed and restructured the lanes, the classifier and
+  the configuration block in synthesis, although their RTL is unchanged,
+  so the patch stops on its first lane reference and has to be written
+  again. A frozen reference may name an input pin (the net on it), and
+  three references use that, for nets whose drivers were a dispatch cell
+  and two placement buffers.
 * The copied-cone method of `eco_diff.py` depends on how synthesis
   restructures the patched RTL. On trial variants of the `eco2` RTL it gave
   117 to 179 gates against the written netlist's 98 (run 15). Those trials
