@@ -75,6 +75,11 @@ hand in the same folder; see `runs/24_mends_four.rst`).
   54.81% against its planned 54.04%.
 * Release 1.2 (below) holds the configurations before the mends. No
   release has been made from run 24.
+* Open: `eco2` on the new base (its patch written again, within 150
+  instances), B's timing ECO, own checks and sign-off, B's `equiv`
+  (`tool:` row), one `make signoff` to the end on the mended sources,
+  `make handoff` on the new databases, and the starting utilization of
+  the base and B (listed misses).
 
 | Target | Goal | Base (run 24, d21782f) | eco1 (run 24) | eco2 | B (run 24, through routing) |
 |---|---|---|---|---|---|
@@ -82,17 +87,17 @@ hand in the same folder; see `runs/24_mends_four.rst`).
 | MAC clock | 781.25 MHz | met | not judged yet | not rebuilt | not run |
 | hold | 0 at SS, TT and FF, both modes | +5.2 ps at FF | +5.2 ps (flow) | not rebuilt | not run |
 | scan shift | 100 MHz | setup +150.4 ps | not judged yet | not rebuilt | not run |
-| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 (bench on the patched sources) | 2.00 (bench) |
-| header latency | at most 32 cycles | 29 | 29 | 29 (bench) | 29 (bench) |
+| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 (bench on its patched sources, CI) | 2.00 (bench, CI) |
+| header latency | at most 32 cycles | 29 | 29 | 29 (bench, CI) | 29 (bench, CI) |
 | utilization at floorplan | 46% (B: its derivation, 54.04%) | **46.56%, miss** | same outline | same outline | **54.81%, miss** |
 | aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.401, 35,285 um2 | same | same | 1.400, 29,949.4 um2 |
 | SLVT share | at most 28% | 20.2% of 64,535 cells | not measured | not rebuilt | not measured |
-| size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 60,559 synthesized, 16 added | not rebuilt | not measured |
+| size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 16 cells added to the base | not rebuilt | not measured |
 | ECO size | at most 150 added, 400 moved | | 16 added, 0 moved | written patch stale; a derived one had 240 | in the RTL |
 | M7 holds | every third track | 1,150 of 3,449 tracks | same | not rebuilt | not measured |
 | static IR drop | 2.5% per rail | 1.78% (worst rail) | not judged yet | not rebuilt | not run |
 | workload power (TT) | | 58.7 mW | not judged yet | not rebuilt | not run |
-| DRC, LVS, routing | clean | clean | LVS and routing clean; DRC not judged yet | not rebuilt | detailed route 0 violations |
+| DRC, LVS, routing | clean | clean | LVS clean; routing and DRC not judged yet | not rebuilt | detailed route 0 violations |
 | coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | not run | not run |
 | sign-off verdict | `SIGNOFF PASS` | PASS | running | not run | not run |
 
@@ -132,9 +137,10 @@ hold buffers are the cells that the flow's hold repair named `hold*`.
 
 ## Release
 
-Release 1.2 holds the base, `eco1` and `eco2` of release 1.1, whose DEF
-and netlists `make signoff` rebuilt byte for byte from an empty `build/`
-at the final flow (run 23), and stepping B, not signed off.
+Release 1.2, before the capture and dispatch mends, holds the base, `eco1`
+and `eco2` of release 1.1, whose DEF and netlists `make signoff` rebuilt
+byte for byte from an empty `build/` at f5cd77b (run 23), and stepping B,
+not signed off. Those sources have both faults of run 24.
 `signoff run --release` gave, for the base and the ECO revisions in run
 23's clean folder after `make signoff` had ended, and for B in the working
 build on run 19's databases, whose DEF and netlist run 23 rebuilt byte for
@@ -303,7 +309,7 @@ These were found by tests, by probes or by reasoning, and stay open:
   stopped the sign-off run. `make signoff` starts the base's sign-off run
   only after B's flow for this reason, which puts B's whole flow ahead of
   the ECO revisions' sign-off; at `THREADS=8` on this machine that order
-  did not fit in one session (run 24).
+  did not fit in the time that run 24 had.
 * B's floorplan script repeats about 100 lines of the base's
   (`flow/b/floorplan.tcl`), since the base's stage script is kept as it
   is so that the base rebuilds byte for byte. The cell-area loop of the
