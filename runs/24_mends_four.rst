@@ -122,7 +122,12 @@ frozen netlist::
 Its own checks passed on its patched sources and final database
 (``XCHECK PASS`` for both reset orders, ``MACRO EDGES PASS``, ``SCAN
 PASS``, ``check_frozen: 0 failed``), and the flow read +7.9 ps of setup
-and +5.2 ps of hold at its final report. Its sign-off run was still running when this record was written.
+and +5.2 ps of hold at its final report. Its sign-off run, started after its own checks, ended at 05:48:04::
+
+   SIGNOFF PASS hosho_ipp_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+with setup +7.861 ps at SS, hold +5.182 ps at FF, shift setup
++150.4 ps, a drop of 1.77% and 57.82 mW.
 
 ``eco2``'s written patch did not read on the new ``eco1`` netlist::
 

@@ -262,10 +262,10 @@ Sign-off figures of the last recorded run are in ``signoff.csv``.
      - as runs 10, 11, 15, 19; DEF and netlists release 1.1's and run 19's
    * - `24 <24_mends_four.rst>`_
      - d21782f
-     - clean checkout, finished by hand: base PASS, eco1 running, eco2 patch stale, B stopped in its timing ECO
-     - base +7.9, eco1 +7.9 (flow)
+     - clean checkout, finished by hand: base PASS, eco1 PASS, eco2 patch stale, B stopped in its timing ECO
+     - base +7.9, eco1 +7.9
      - 0
-     - base +5.2, eco1 +5.2 (flow) at FF
+     - base +5.2, eco1 +5.2 at FF
      - 0
      - 0
      - base 60,559 synthesized cells, 46.56% at floorplan

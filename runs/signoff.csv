@@ -34,19 +34,19 @@ hosho_ipp_b,wire_length_um,632955
 hosho_ipp_eco1,bench_cycles,3110
 hosho_ipp_eco1,bench_header_interval_cycles,2
 hosho_ipp_eco1,bench_header_latency_cycles,29
-hosho_ipp_eco1,cell_area_um2,10727.3
+hosho_ipp_eco1,cell_area_um2,10938.5
 hosho_ipp_eco1,core_area_um2,33425.8
 hosho_ipp_eco1,die_area_um2,35285
-hosho_ipp_eco1,excepted_endpoints,1076
+hosho_ipp_eco1,excepted_endpoints,1564
 hosho_ipp_eco1,exceptions,16
-hosho_ipp_eco1,hold_slack_ns,0.00548
+hosho_ipp_eco1,hold_slack_ns,0.005182
 hosho_ipp_eco1,max_delays_ns,1
 hosho_ipp_eco1,period_ns,1
-hosho_ipp_eco1,power_mw,57.417
-hosho_ipp_eco1,setup_slack_ns,0.006325
-hosho_ipp_eco1,synth_cells,59592
-hosho_ipp_eco1,timed_endpoints,66290
-hosho_ipp_eco1,wire_length_um,644619
+hosho_ipp_eco1,power_mw,57.8159
+hosho_ipp_eco1,setup_slack_ns,0.007861
+hosho_ipp_eco1,synth_cells,60459
+hosho_ipp_eco1,timed_endpoints,67534
+hosho_ipp_eco1,wire_length_um,662743
 hosho_ipp_eco2,bench_cycles,3110
 hosho_ipp_eco2,bench_header_interval_cycles,2
 hosho_ipp_eco2,bench_header_latency_cycles,29

@@ -52,7 +52,7 @@ hand in the same folder; see `runs/24_mends_four.rst`).
 * `eco1` was laid out again on the new base by its ECO stage (16 cells
   added, 0 moved, the patch proved). Its own checks passed on its patched
   sources and final database (`XCHECK PASS`, `MACRO EDGES PASS`,
-  `SCAN PASS`, frozen check 0 failed). Its sign-off run had passed every check it had reached (12 of them) and was still running when this was written.
+  `SCAN PASS`, frozen check 0 failed). It is **signed off**: `SIGNOFF PASS hosho_ipp_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record`.
 * `eco2` is **not rebuilt** on the new base. Its written patch
   (`eco/eco2_cells.txt`) names cells of the old frozen netlist, and with
   the mends synthesis renamed and restructured the lanes, the classifier
@@ -83,10 +83,10 @@ hand in the same folder; see `runs/24_mends_four.rst`).
 
 | Target | Goal | Base (run 24, d21782f) | eco1 (run 24) | eco2 | B (run 24, through routing) |
 |---|---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +7.9 ps | +7.9 ps (flow) | not rebuilt | not run |
-| MAC clock | 781.25 MHz | met | not judged yet | not rebuilt | not run |
-| hold | 0 at SS, TT and FF, both modes | +5.2 ps at FF | +5.2 ps (flow) | not rebuilt | not run |
-| scan shift | 100 MHz | setup +150.4 ps | not judged yet | not rebuilt | not run |
+| core clock | 1.0 GHz at SS, 5% OCV | setup +7.9 ps | setup +7.9 ps | not rebuilt | not run |
+| MAC clock | 781.25 MHz | met | met | not rebuilt | not run |
+| hold | 0 at SS, TT and FF, both modes | +5.2 ps at FF | +5.2 ps at FF | not rebuilt | not run |
+| scan shift | 100 MHz | setup +150.4 ps | setup +150.4 ps | not rebuilt | not run |
 | header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 (bench on its patched sources, CI) | 2.00 (bench, CI) |
 | header latency | at most 32 cycles | 29 | 29 | 29 (bench, CI) | 29 (bench, CI) |
 | utilization at floorplan | 46% (B: its derivation, 54.04%) | **46.56%, miss** | same outline | same outline | **54.81%, miss** |
@@ -95,11 +95,11 @@ hand in the same folder; see `runs/24_mends_four.rst`).
 | size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 16 cells added to the base | not rebuilt | not measured |
 | ECO size | at most 150 added, 400 moved | | 16 added, 0 moved | written patch stale; a derived one had 240 | in the RTL |
 | M7 holds | every third track | 1,150 of 3,449 tracks | same | not rebuilt | not measured |
-| static IR drop | 2.5% per rail | 1.78% (worst rail) | not judged yet | not rebuilt | not run |
-| workload power (TT) | | 58.7 mW | not judged yet | not rebuilt | not run |
-| DRC, LVS, routing | clean | clean | LVS clean; routing and DRC not judged yet | not rebuilt | detailed route 0 violations |
+| static IR drop | 2.5% per rail | 1.78% (worst rail) | 1.77% (worst rail) | not rebuilt | not run |
+| workload power (TT) | | 58.7 mW | 57.8 mW | not rebuilt | not run |
+| DRC, LVS, routing | clean | clean | clean | not rebuilt | detailed route 0 violations |
 | coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | not run | not run |
-| sign-off verdict | `SIGNOFF PASS` | PASS | running | not run | not run |
+| sign-off verdict | `SIGNOFF PASS` | PASS | PASS | not run | not run |
 
 The figures are those of the sign-off runs of run 24, in the folder of its
 clean checkout (`runs/24_mends_four.rst`); B's floorplan figure is that of
