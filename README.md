@@ -98,7 +98,7 @@ hand in the same folder; see `runs/24_mends_four.rst`).
 | static IR drop | 2.5% per rail | 1.78% (worst rail) | 1.77% (worst rail) | not rebuilt | not run |
 | workload power (TT) | | 58.7 mW | 57.8 mW | not rebuilt | not run |
 | DRC, LVS, routing | clean | clean | clean | not rebuilt | detailed route 0 violations |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 99.8% lines, 99.6% branches | not run | not run |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | not run | not run |
 | sign-off verdict | `SIGNOFF PASS` | PASS | PASS | not run | not run |
 
 The figures are those of the sign-off runs of run 24, in the folder of its
