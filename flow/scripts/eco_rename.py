@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--given", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=16384)
+    parser.add_argument("--candidates", help="write every matching pin of the new netlist for each named pin")
     args = parser.parse_args()
 
     functions, stateful = read_liberty(args.liberty)
@@ -81,6 +82,7 @@ def main():
     mapping = {}
     misses = []
     rare = []
+    choices = {}
     text = open(args.given).read()
     lines = text.splitlines()
     out = []
@@ -109,6 +111,7 @@ def main():
                     if same is not None and new.signature.get(same) == value:
                         mapping[key] = key
                     elif table.get(value):
+                        choices[key] = table[value]
                         # Within a rank, a pin in the module of the old one
                         scope = instance.rsplit("/", 1)[0]
                         rank, name, label, how = min(
@@ -141,6 +144,10 @@ def main():
         print("MISS " + miss)
     for line in rare:
         print("RARE " + line)
+    if args.candidates:
+        with open(args.candidates, "w") as handle:
+            for (instance, pin), pins in choices.items():
+                handle.write(f"{instance}@{pin}: " + " ".join(f"{n}@{l}" for _, n, l, _ in pins) + "\n")
     with open(args.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
     return 1 if misses else 0
