@@ -60,13 +60,16 @@ ECO_REROUTE ?=
 # parasitics. With no miss the database passes through unchanged.
 STAMP_FILES_5_2_eco = $(PNR_SCRIPTS)/eco_extract.tcl $(PNR_SCRIPTS)/eco_timing.tcl $(PNR_COMMON) \
 	constraints/flow.sdc $(BUILD)/5_route.odb
-STAMP_TEXT_5_2_eco = $(DONT_USE) $(OPENROAD_VERSION)$(if $(ECO_REROUTE), $(ECO_REROUTE))
+STAMP_TEXT_5_2_eco = $(DONT_USE) $(OPENROAD_VERSION)$(if $(ECO_REROUTE), $(ECO_REROUTE) in both passes)
 
 eco-timing: $(BUILD)/5_2_eco.odb
 
 # With ECO_REROUTE=all the stage runs twice: the first pass repairs and
 # routes every net again (5_2_eco_1), and the second, from its extraction,
-# repairs what the new route moved and routes only the changed nets.
+# repairs what the new route moved and routes every net again too. An
+# incremental second pass routed some of its 208 changed nets around the
+# crowded descriptor queue, up to 80 um out of their way, which cost
+# 140 ps of setup after extraction (run 25).
 ifeq ($(ECO_REROUTE),)
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 	$(call route_run,flow.sdc) -log $(BUILD)/5_2_extract.log $(PNR_SCRIPTS)/eco_extract.tcl
@@ -76,7 +79,7 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 	$(call route_run,flow.sdc) -log $(BUILD)/5_2_extract.log $(PNR_SCRIPTS)/eco_extract.tcl
 	$(call route_run,flow.sdc,PNR_ECO_TO=5_2_eco_1) -log $(BUILD)/5_2_eco_1.log $(PNR_SCRIPTS)/eco_timing.tcl
 	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1) -log $(BUILD)/5_2_extract_2.log $(PNR_SCRIPTS)/eco_extract.tcl
-	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1 PNR_ECO_REROUTE=) -log $(BUILD)/5_2_eco.log \
+	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1) -log $(BUILD)/5_2_eco.log \
 		$(PNR_SCRIPTS)/eco_timing.tcl
 endif
 
