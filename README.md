@@ -385,17 +385,24 @@ These were found by tests, by probes or by reasoning, and stay open:
 * The ECO stage sizes its cells on placement parasitics and gives a cell
   that takes over a net of more than eight loads twice the smallest drive.
   It has no timing repair after its route and no hold repair at all. The
-  three hold buffers of `eco2` are written into its patch netlist, after a
-  sign-off run found two new flops 2.1 and 1.6 ps short at FF (run 15).
-* `eco/eco2_cells.txt` names cells and pins of the frozen `eco1` netlist
-  of release 1.1. A change to the base netlist breaks it: the parser stops
-  on a pin that is gone, and the patch check on a changed function. The
-  mends of run 24 renamed and restructured the lanes, the classifier and
-  the configuration block in synthesis, although their RTL is unchanged,
-  so the patch stops on its first lane reference and has to be written
-  again. A frozen reference may name an input pin (the net on it), and
-  three references use that, for nets whose drivers were a dispatch cell
-  and two placement buffers.
+  four hold buffers of `eco2` are written into its patch netlist, two of
+  them in series, after the first layout of the patch on the mended base
+  missed hold at FF by 16.5 and 7.3 ps on two new lane 0 flops (run 25).
+  The patch holds 150 instances, the limit, so a further hold buffer has
+  to replace one of them; lane 2's `tag_c_n[2]` and lane 0's `tag_c_n[1]`
+  had 7.3 and 8.8 ps of hold in that first layout, without buffers.
+* `eco/eco2_cells.txt` names cells and pins of the frozen `eco1` netlist.
+  A change to the base netlist breaks it: the parser stops on a pin that
+  is gone, and the patch check on a changed function. The mends renamed
+  the cells of every module in synthesis, although most of their RTL is
+  unchanged. `flow/scripts/eco_rename.py` carried the 105 named pins over
+  by their values under random simulation; it names one pin where several
+  nets carry the same values, and picks by rank and name, not by timing.
+  Its first choice put eight loads on a dispatch inverter of a 25 ps
+  path and missed setup by 50.1 ps (run 25). The pins that replaced it
+  were chosen from `eco_rename.py --candidates` and `scripts/pin_slack.tcl`
+  (setup, loads and place of each candidate on `eco1`'s final database),
+  by reading, not by a rule of the flow.
 * The copied-cone method of `eco_diff.py` depends on how synthesis
   restructures the patched RTL. On trial variants of the `eco2` RTL it gave
   117 to 179 gates against the written netlist's 98 (run 15). Those trials
