@@ -60,20 +60,18 @@ ECO_REROUTE ?=
 # parasitics. With no miss the database passes through unchanged.
 STAMP_FILES_5_2_eco = $(PNR_SCRIPTS)/eco_extract.tcl $(PNR_SCRIPTS)/eco_timing.tcl $(PNR_COMMON) \
 	constraints/flow.sdc $(BUILD)/5_route.odb
-STAMP_TEXT_5_2_eco = $(DONT_USE) $(OPENROAD_VERSION)$(if $(ECO_REROUTE), $(ECO_REROUTE) in two passes and an incremental third)
+STAMP_TEXT_5_2_eco = $(DONT_USE) $(OPENROAD_VERSION)$(if $(ECO_REROUTE), $(ECO_REROUTE) in three passes)
 
 eco-timing: $(BUILD)/5_2_eco.odb
 
-# With ECO_REROUTE=all the stage runs three times. The first pass repairs
-# and routes every net again (5_2_eco_1), and the second, from its
-# extraction, repairs what the new route moved and routes every net again
-# too (5_2_eco_2): an incremental second pass routed some of its 208
-# changed nets around the crowded descriptor queue, up to 80 um out of
-# their way, which cost 140 ps of setup after extraction (run 25). The
-# third pass, from the second's extraction, repairs what that route moved
-# and routes only the nets that it changed; with no miss it changes
-# nothing. After the second pass alone, one fan-out net of 88 loads had
-# 334 ps of slew at FF against the limit of 320 (run 25).
+# With ECO_REROUTE=all the stage runs three times, each pass from the
+# last one's extraction, and each repairs and then routes every net again
+# (5_2_eco_1, 5_2_eco_2, 5_2_eco). An incremental second pass routed some
+# of its 208 changed nets around the crowded descriptor queue, up to 80 um
+# out of their way, which cost 140 ps of setup after extraction, and an
+# incremental third pass stopped with DRT-1231 on an untouched register
+# pin. After two passes one fan-out net of 88 loads had 334 ps of slew at
+# FF against the limit of 320, which only the third pass sees (run 25).
 ifeq ($(ECO_REROUTE),)
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 	$(call route_run,flow.sdc) -log $(BUILD)/5_2_extract.log $(PNR_SCRIPTS)/eco_extract.tcl
@@ -86,7 +84,7 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1 PNR_ECO_TO=5_2_eco_2) -log $(BUILD)/5_2_eco_2.log \
 		$(PNR_SCRIPTS)/eco_timing.tcl
 	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_2) -log $(BUILD)/5_2_extract_3.log $(PNR_SCRIPTS)/eco_extract.tcl
-	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_2 PNR_ECO_REROUTE=) -log $(BUILD)/5_2_eco.log \
+	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_2) -log $(BUILD)/5_2_eco.log \
 		$(PNR_SCRIPTS)/eco_timing.tcl
 endif
 
