@@ -70,16 +70,16 @@ The mean clock arrival at the block's registers, from the clock pin, is:
      - TT
      - FF
    * - ``clk_core``
-     - 363 ps
-     - 262 ps
-     - 206 ps
+     - 388 ps
+     - 281 ps
+     - 221 ps
    * - ``clk_mac``
-     - 366 ps
-     - 266 ps
-     - 211 ps
+     - 371 ps
+     - 269 ps
+     - 213 ps
 
 These come from the sign-off run on the final layout of the base revision
-(run 10). The port
+(run 24). The port
 budgets count from these arrivals, so the top balances its own registers
 that talk to the block against them.
 
@@ -89,7 +89,7 @@ Scan chains
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
 shifted at up to 100 MHz with ``scan_en`` high and ``test_mode`` high.
 Chains 0 to 4 hold the ``clk_mac`` flops and chains 5 to 15 the
-``clk_core`` flops, 966 to 1,022 flops a chain (15,741 in all). Each chain
+``clk_core`` flops, 992 to 1,025 flops a chain (16,036 in all, run 24). Each chain
 is clocked by its own domain's clock pin. The scan flops have only an
 inverting output, so a chain inverts at every flop. The chain table, with
 the order and inversion of every flop, is written by the flow
@@ -117,9 +117,9 @@ The static drop limit of 2.5% per rail applies to the block's own grid
 from those points. The chip's drop from its supply to the bumps adds to it
 and must be budgeted at the top. The SRAM power assumed is 2.0 mW per
 64x256 macro and 1.2 mW per 64x64 macro, on top of the Liberty's charge
-for each clock edge. On the line-rate workload the block draws 58.3 mW at
-TT, and the worst static drop is 1.55% on VDD and 1.78% on VSS, both at the
-header FIFO macros (run 10).
+for each clock edge. On the line-rate workload the block draws 58.7 mW at
+TT, and the worst static drop is 1.55% on VDD and 1.78% on VSS (sign-off,
+run 24).
 
 Configuration packets
 ---------------------
@@ -145,23 +145,24 @@ starts from. Their timing budgets are the same.
      - Signed off
    * - base
      - as in ``doc/interface.rst``
-     - netlist freeze (run 10)
-     - yes
+     - netlist freeze (run 10), laid out again from the mended sources
+       (run 24)
+     - yes (run 24)
    * - ``eco1``
      - overrun stop: a walk whose next base reaches byte 64 ends as
        ``TRUNCATED`` and the frame takes its port default
-     - 16 gates added and 4 removed in the three lanes (run 11)
-     - yes (run 11)
+     - 16 gates added and 4 removed in the three lanes (runs 11 and 24)
+     - yes (run 24)
    * - ``eco2``
      - ``eco1`` plus PCP trust: bit 5 of each port default word is a trust
        bit, and a frame with no rule match on a trusted port takes the
        outer VLAN tag's PCP as its priority
-     - 149 cells added (48 of them scan flops on existing clock-gate
-       leaves and chains, 3 of them hold buffers), none removed (run 15)
-     - yes (runs 15 and 16)
+     - 150 cells added (48 of them scan flops on existing clock-gate
+       leaves and chains, 4 of them hold buffers), none removed (run 25)
+     - yes (run 25)
 
 The ECO revisions' patched specification is in ``eco/``. In ``eco2`` the
-scan chains hold 15,789 flops instead of 15,741, and the chain table of
+scan chains hold 16,084 flops instead of 16,036, and the chain table of
 each revision is written with its views.
 
 Stepping B

@@ -480,10 +480,11 @@ Designed in for the ECOs
   under their clock gate, also stored inverted, and a port-default read
   returns the trust bit in bit 5 of the existing read register. That is 48
   new flops. The patch is a written netlist on the frozen nets, 98 gates,
-  which is also the floor count for the function (run 15), and three RVT
-  buffers that mend hold at the fast corner on two direct tag inputs. The
-  revision adds 149 instances (101 gates and 48 flops) against the limit
-  of 150. The earlier versions added 306 (run 12) and 199 (run 13).
+  which is also the floor count for the function (run 15), and four RVT
+  buffers that mend hold at the fast corner on two direct tag inputs of
+  lane 0, two of them in series (run 25). The revision adds 150 instances
+  (102 gates and 48 flops) against the limit of 150. The earlier versions
+  added 306 (run 12) and 199 (run 13).
 * Placement leaves room near stage C, dispatch and the classifier for up to
   150 new cells.
 
@@ -647,8 +648,10 @@ Timing ECO
    B runs the base's timing ECO stage with two settings of its own
    (``flow/b.mk``): after its repair the first pass routes the whole block
    again, because the incremental route stopped with DRT-1231 on an
-   unchanged register pin, and a second, incremental pass then repairs
-   what the new route moved (run 19).
+   unchanged register pin (run 19), and a second pass repairs what the new
+   route moved and routes the whole block again as well, because an
+   incremental route of its changed nets detoured some of them around the
+   descriptor queue and lost 140 ps of setup (run 25).
 
 Sign-off
    The base's own checks (scan shift simulation, four-state check, macro
