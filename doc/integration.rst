@@ -221,19 +221,19 @@ Feed points
 
 Clock arrival
    The mean clock arrival at B's registers from the clock pin is, at SS,
-   TT and FF, 386, 279 and 219 ps on ``clk_core`` and 399, 288 and 227 ps
-   on ``clk_mac`` (sign-off, run 19). The port budgets count from these
+   TT and FF, 394, 285 and 224 ps on ``clk_core`` and 380, 274 and 215 ps
+   on ``clk_mac`` (sign-off, run 25). The port budgets count from these
    arrivals as in the base.
 
 Spare cells
    630 spare cells in 42 clusters for metal-only changes (``doc/plan.rst``,
    "Stepping B"). Their names start with ``spare_``; ``spare_cells.tsv``
    in B's build folder lists each with its cluster and point. The 84
-   spare flops are on the scan chains, which hold 15,873 flops in B.
+   spare flops are on the scan chains, which hold 16,168 flops in B.
 
 Hold margin
-   B's worst hold slack inside the block is +3.0 ps at FF, on a scan
-   input in capture (sign-off, run 19), against +5.5 ps in the base. The
+   B's worst hold slack inside the block is +0.05 ps at FF (sign-off,
+   run 25), against +5.2 ps in the base. The
    sign-off command's notes on closing (``signoff help closing``, "asap7,
    at 20,000 cells and more") report hold inside a block 4 to 6 ps worse
    in flat timing at a top than alone, so a top that times B flat may

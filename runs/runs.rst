@@ -38,8 +38,13 @@ orders the ECO stage's clock leaves by name),
 from a clean checkout of the final flow; ``--release`` on B),
 `24 <24_mends_four.rst>`_ (capture and dispatch mends: the base and
 ``eco1`` laid out and signed off again, ``eco2``'s written patch stale, B
-stopped in its timing ECO).
-Sign-off figures of the last recorded run are in ``signoff.csv``.
+stopped in its timing ECO),
+`25 <25_eco2_b_mends.rst>`_ (``eco2``'s written patch carried over and
+signed off; B's timing ECO in three full passes, its slew 0.9 ps over at
+FF).
+Sign-off figures of the last recorded run of each configuration are in
+``signoff.csv``: the base and ``eco1`` from run 24, ``eco2`` and B from
+run 25 (B's from its failing run).
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +274,12 @@ Sign-off figures of the last recorded run are in ``signoff.csv``.
      - 0
      - 0
      - base 60,559 synthesized cells, 46.56% at floorplan
+   * - `25 <25_eco2_b_mends.rst>`_
+     - 16b1103, f60244d
+     - run 24's folder: eco2 PASS; B FAIL (slew at FF), equiv open
+     - eco2 +4.7, B +9.3
+     - 0
+     - eco2 +3.7, B +0.05 at FF
+     - 0
+     - 0
+     - eco2 150 cells added; B 66,282 cells, 54.81% at floorplan

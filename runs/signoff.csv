@@ -18,19 +18,19 @@ hosho_ipp,wire_length_um,661678
 hosho_ipp_b,bench_cycles,3110
 hosho_ipp_b,bench_header_interval_cycles,2
 hosho_ipp_b,bench_header_latency_cycles,29
-hosho_ipp_b,cell_area_um2,10927.3
+hosho_ipp_b,cell_area_um2,11135.1
 hosho_ipp_b,core_area_um2,28452.7
 hosho_ipp_b,die_area_um2,29949.4
-hosho_ipp_b,excepted_endpoints,1076
+hosho_ipp_b,excepted_endpoints,1564
 hosho_ipp_b,exceptions,16
-hosho_ipp_b,hold_slack_ns,0.002968
+hosho_ipp_b,hold_slack_ns,5.2e-05
 hosho_ipp_b,max_delays_ns,1
 hosho_ipp_b,period_ns,1
-hosho_ipp_b,power_mw,57.5207
-hosho_ipp_b,setup_slack_ns,0.014813
-hosho_ipp_b,synth_cells,59467
-hosho_ipp_b,timed_endpoints,66650
-hosho_ipp_b,wire_length_um,632955
+hosho_ipp_b,power_mw,57.7301
+hosho_ipp_b,setup_slack_ns,0.009284
+hosho_ipp_b,synth_cells,60874
+hosho_ipp_b,timed_endpoints,67894
+hosho_ipp_b,wire_length_um,639479
 hosho_ipp_eco1,bench_cycles,3110
 hosho_ipp_eco1,bench_header_interval_cycles,2
 hosho_ipp_eco1,bench_header_latency_cycles,29

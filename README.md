@@ -19,17 +19,19 @@ results leaving on the east, test pins on the south.
 `doc/images/congestion.png` is the global-route congestion map of the same
 run. Both are written by the flow (`save_image` in `finish.tcl` and
 `route.tcl`) and scaled to 640 pixels with ImageMagick's `convert`.
-`doc/images/eco2_cells.png` shows the final `eco2` database of run 15,
-before the mends, with its 149 new instances highlighted (`make
-eco2-picture`, scaled to 800 pixels).
+`doc/images/eco2_cells.png` shows the final `eco2` database of run 25
+with its 150 new instances highlighted (`make eco2-picture`, scaled to
+800 pixels).
 
 ![Stepping B, routed](doc/images/b_routed.png)
 
-Stepping B's final routed database of run 19, before the mends: the base's three lane
-columns in a die of 203.904 x 146.88 um, with capture and dispatch
-narrowed. `doc/images/b_congestion.png` is its global-route congestion
-map, and `doc/images/b_congestion_a.png` and `b_congestion_b.png` those of
-the two floorplan candidates (run 18).
+Stepping B's final routed database of run 25 (commit f60244d, on the
+mended sources): the base's three lane columns in a die of 203.904 x
+146.88 um, with capture and dispatch narrowed.
+`doc/images/b_congestion.png` is its global-route congestion map (run
+24's global route, which run 25 took over), and
+`doc/images/b_congestion_a.png` and `b_congestion_b.png` those of the two
+floorplan candidates (run 18, before the mends).
 
 ## Status
 
@@ -39,101 +41,118 @@ changes in the RTL, implemented afresh in a smaller tile with spare cells).
 
 The capture and dispatch mends of run 24 (commits ad55740 and 362dd05) are
 in the base sources, so they reach `eco1`, `eco2` and B through the
-patched copies, and the base and B were laid out again from them (run 24,
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` at d21782f, finished by
-hand in the same folder; see `runs/24_mends_four.rst`).
+patched copies. Run 24 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` on
+a clean checkout of d21782f, finished by hand in its folder) laid out the
+base and `eco1` again; run 25 rebuilt `eco2` and finished B in the same
+folder (`runs/24_mends_four.rst`, `runs/25_eco2_b_mends.rst`).
 
-* The base is **signed off** on the mended sources: `SIGNOFF PASS
-  hosho_ipp: 28 passed` (not applicable: lock, frozen, antenna, levels,
-  faults, and record, which `--record` wrote). Its own checks passed:
-  `XCHECK PASS` for both reset orders, `MACRO EDGES PASS`, `SCAN PASS`
-  on the final database, and the floorplan check with 0 failed items and
-  one listed miss (below).
+* The base is **signed off** on the mended sources (run 24): `SIGNOFF
+  PASS hosho_ipp: 28 passed` (not applicable: lock, frozen, antenna,
+  levels, faults, and record, which `--record` wrote). Its own checks
+  passed: `XCHECK PASS` for both reset orders, `MACRO EDGES PASS`, `SCAN
+  PASS` on the final database, and the floorplan check with 0 failed items
+  and one listed miss (below). A second clean checkout rebuilt its DEF and
+  netlist byte for byte in run 25.
 * `eco1` was laid out again on the new base by its ECO stage (16 cells
-  added, 0 moved, the patch proved). Its own checks passed on its patched
-  sources and final database (`XCHECK PASS`, `MACRO EDGES PASS`,
-  `SCAN PASS`, frozen check 0 failed). It is **signed off**: `SIGNOFF PASS hosho_ipp_eco1: 29 passed; not applicable: lock, antenna, levels, faults, record`.
-* `eco2` is **not rebuilt** on the new base. Its written patch
-  (`eco/eco2_cells.txt`) names cells of the old frozen netlist, and with
-  the mends synthesis renamed and restructured the lanes, the classifier
-  and the configuration block, so the patch stops on its first missing pin
-  (`g_lane[1].u_lane/_10139_`). It has to be written again. A patch derived by the flow's
-  own methods (`runeco` and the copied cone) was proved but has 192 gates
-  and 48 flops, 240 instances against the limit of 150, and read -87.7 ps
-  of setup before its route, so that trial was stopped. `eco2`'s release
-  1.2 layout stands for the revision before the mends only.
-* Stepping B is **not signed off**. Run 24 laid it out from the mended
-  sources through detailed routing (0 violations) and stopped it in the
-  first pass of its timing ECO, for want of time and memory beside the
-  base's and the ECO revisions' runs. Its sign-off run was not made. Its
-  `equiv` row in `signoff/pending` stays from run 23 (35 spare scan flops
-  undecided, `tool:`), untried on the new layout.
+  added, 4 removed, 0 moved, the patch proved; run 24). Its own checks
+  passed on its patched sources and final database (`XCHECK PASS`,
+  `MACRO EDGES PASS`, `SCAN PASS`, frozen check 0 failed). It is **signed
+  off**: `SIGNOFF PASS hosho_ipp_eco1: 29 passed; not applicable: lock,
+  antenna, levels, faults, record`.
+* `eco2` was laid out again on the new `eco1` (run 25, commit 16b1103).
+  Its written patch (`eco/eco2_cells.txt`) now names the frozen pins of
+  the new netlist, carried over by `flow/scripts/eco_rename.py` and chosen
+  by slack where several nets carry the same value, with its hold buffers
+  moved to lane 0: 102 gates and 48 flops, 150 instances, proved. Its own
+  checks passed on its patched sources and final database (`XCHECK PASS`,
+  `MACRO EDGES PASS`, `SCAN PASS`, frozen check 0 failed). It is **signed
+  off**: `SIGNOFF PASS hosho_ipp_eco2: 29 passed; not applicable: lock,
+  antenna, levels, faults, record`.
+* Stepping B is **not signed off**. Run 25 finished its timing ECO on the
+  mended sources and ran its own checks and sign-off on the result
+  (commit f60244d). Its own checks passed (`MACRO EDGES PASS`, `SCAN PASS`,
+  floorplan check 0 failed with the listed utilization miss, `XCHECK
+  PASS` on the same sources). The sign-off run gave `SIGNOFF FAIL hosho_ipp_b (not signed off): 26 passed; failed: electrical; open: equiv; not applicable: lock, frozen, antenna, levels, faults, record`:
+  four D pins of descriptor-queue registers reach 320.9 ps of slew at FF
+  against the limit of 320 ps, and `equiv` stays open on its `tool:` row
+  (38 spare flops undecided). Setup and hold pass at every corner. The
+  timing ECO now routes every net again in three passes; the last pass
+  has no electrical check after its own route, and each full route moves
+  slews by a few picoseconds (after two passes, one net of lane 1 was
+  14 ps over; see `runs/25_eco2_b_mends.rst`).
 * Starting utilization is a listed miss of the floorplan check: the mends
   add 1,125 synthesized cells to outlines that stay as they are, since the
   base's die is within 15 um2 of its 35,300 um2 limit and B's within 51 um2
   of its 30,000 um2 goal. The base starts at 46.56% against 46%, B at
   54.81% against its planned 54.04%.
-* Release 1.2 (below) holds the configurations before the mends. No
-  release has been made from run 24.
-* Open: `eco2` on the new base (its patch written again, within 150
-  instances), B's timing ECO, own checks and sign-off, B's `equiv`
-  (`tool:` row), one `make signoff` to the end on the mended sources,
-  `make handoff` on the new databases, and the starting utilization of
+* `make handoff` wrote and checked the views of the base, `eco1` and
+  `eco2` on these databases (run 25): every mode SDC read back alone in
+  `sta` at SS and FF (12 checks passed).
+* No `make signoff` has run to the end on the mended sources: run 25's
+  clean checkout was stopped by a stray command after its base reached
+  GDS (`runs/25_eco2_b_mends.rst`). Release 1.2 (below) holds the
+  configurations before the mends; no release has been made since.
+* Open: B's slew at FF (4 pins, 0.9 ps over) and its `equiv` (`tool:`
+  row), `make b-handoff` on B's new database, one `make signoff` to the
+  end on the mended sources, a release, and the starting utilization of
   the base and B (listed misses).
 
-| Target | Goal | Base (run 24, d21782f) | eco1 (run 24) | eco2 | B (run 24, through routing) |
+| Target | Goal | Base (run 24, d21782f) | eco1 (run 24) | eco2 (run 25, 16b1103) | B (run 25, f60244d) |
 |---|---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +7.9 ps | setup +7.9 ps | not rebuilt | not run |
-| MAC clock | 781.25 MHz | met | met | not rebuilt | not run |
-| hold | 0 at SS, TT and FF, both modes | +5.2 ps at FF | +5.2 ps at FF | not rebuilt | not run |
-| scan shift | 100 MHz | setup +150.4 ps | setup +150.4 ps | not rebuilt | not run |
-| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 (bench on its patched sources, CI) | 2.00 (bench, CI) |
-| header latency | at most 32 cycles | 29 | 29 | 29 (bench, CI) | 29 (bench, CI) |
+| core clock | 1.0 GHz at SS, 5% OCV | setup +7.9 ps | setup +7.9 ps | setup +4.7 ps | setup +9.3 ps |
+| MAC clock | 781.25 MHz | met | met | met | met |
+| hold | 0 at SS, TT and FF, both modes | +5.2 ps at FF | +5.2 ps at FF | +3.7 ps at FF | +0.05 ps at FF |
+| scan shift | 100 MHz | setup +150.4 ps | setup +150.4 ps | setup +149.6 ps | setup +129.6 ps |
+| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 | 2.00 |
+| header latency | at most 32 cycles | 29 | 29 | 29 | 29 |
 | utilization at floorplan | 46% (B: its derivation, 54.04%) | **46.56%, miss** | same outline | same outline | **54.81%, miss** |
 | aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.401, 35,285 um2 | same | same | 1.400, 29,949.4 um2 |
-| SLVT share | at most 28% | 20.2% of 64,535 cells | not measured | not rebuilt | not measured |
-| size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 16 cells added to the base | not rebuilt | not measured |
-| ECO size | at most 150 added, 400 moved | | 16 added, 0 moved | written patch stale; a derived one had 240 | in the RTL |
-| M7 holds | every third track | 1,150 of 3,449 tracks | same | not rebuilt | not measured |
-| static IR drop | 2.5% per rail | 1.78% (worst rail) | 1.77% (worst rail) | not rebuilt | not run |
-| workload power (TT) | | 58.7 mW | 57.8 mW | not rebuilt | not run |
-| DRC, LVS, routing | clean | clean | clean | not rebuilt | detailed route 0 violations |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | not run | not run |
-| sign-off verdict | `SIGNOFF PASS` | PASS | PASS | not run | not run |
+| SLVT share | at most 28% | 20.2% of 64,535 cells | not measured | not measured | 19.5% of 66,282 cells |
+| size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 16 cells added to the base | 150 cells added to `eco1` | 60,874 synthesized cells, 630 spare cells, 11 macros |
+| ECO size | at most 150 added, 400 moved | | 16 added, 4 removed, 0 moved | 150 added, 0 removed, 0 moved | in the RTL |
+| M7 holds | every third track | 1,150 of 3,449 tracks | same | same | 1,062 of 3,186 tracks |
+| static IR drop | 2.5% per rail | 1.78% (worst rail) | 1.77% (worst rail) | 1.77% (worst rail) | 1.91% (worst rail) |
+| workload power (TT) | | 58.7 mW | 57.8 mW | 57.9 mW | 57.7 mW |
+| DRC, LVS, routing | clean | clean | clean | clean | clean |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | 100% lines and branches | 100% lines and branches |
+| sign-off verdict | `SIGNOFF PASS` | PASS | PASS | PASS | **FAIL** (electrical), `equiv` open |
 
-The figures are those of the sign-off runs of run 24, in the folder of its
-clean checkout (`runs/24_mends_four.rst`); B's floorplan figure is that of
-its first floorplan. The figures of release 1.2, before the mends, are in
-`runs/23_clean_final.rst`. `signoff/pending` holds one row, a `tool:` row
-for B: sign-off's `equiv` left 35 of B's 84 spare scan flops undecided in
-runs 19 to 23, since the synthesized netlist cannot hold them. Each has D
-tied low and its output on scan inputs only; the spare item of B's
-floorplan check proves that and the scan shift simulation passes through
-them. The row was not tried on B's new layout.
+The figures are those of the sign-off runs in the folder of run 24's
+clean checkout: the base and `eco1` of run 24, `eco2` and B of run 25.
+Header interval and latency are the bench's on each configuration's own
+sources. B's floorplan figure is that of its first floorplan. The figures
+of release 1.2, before the mends, are in `runs/23_clean_final.rst`.
+`signoff/pending` holds one row, a `tool:` row for B: sign-off's `equiv`
+left 35 of B's 84 spare scan flops undecided in runs 19 to 23, and 38 on
+the layout of run 25, since the synthesized netlist cannot hold them.
+Each has D tied low and its output on scan inputs only; the spare item
+of B's floorplan check proves that and the scan shift simulation passes
+through them.
 
 ### Stepping B against the base
 
-Figures of the final databases before the mends: the base from run 10
-(equal to run 16's), B from run 19 (commit 5b5a666, equal to runs 21 and
-23). Setup and hold are sign-off's, drop and power
-sign-off's at the workload; wire length is the detailed router's total;
-hold buffers are the cells that the flow's hold repair named `hold*`.
+Figures of the final databases on the mended sources: the base from run
+24 (commit d21782f), B from run 25 (commit f60244d, not signed off).
+Setup and hold are sign-off's, drop and power sign-off's at the
+workload, wire length sign-off's; utilization after routing is the
+final report's; hold buffers are the cells that the flow's hold repair
+named `hold*`.
 
 | Figure | Base | B |
 |---|---|---|
 | die area | 220.752 x 159.84 um = 35,285 um2 | 203.904 x 146.88 um = 29,949.4 um2 |
 | core area | 216.432 x 154.44 um = 33,425.8 um2 | 199.584 x 142.56 um = 28,452.7 um2 |
-| utilization at floorplan | 46.02% | 54.04% |
-| utilization after routing (fill excluded) | 52% | 62% |
-| setup at SS, clk_core | +6.3 ps | +14.8 ps |
-| hold at FF | +5.5 ps | +3.0 ps |
+| utilization at floorplan | 46.56% (listed miss) | 54.81% (listed miss) |
+| utilization after routing (fill excluded) | 53% | 63% |
+| setup at SS, clk_core | +7.9 ps | +9.3 ps |
+| hold at FF | +5.2 ps | +0.05 ps |
 | static drop VDD / VSS | 1.55% / 1.78% | 1.60% / 1.91% |
-| workload power (TT) | 58.3 mW | 57.5 mW |
-| SLVT share | 19.2% of 63,552 cells | 18.0% of 65,092 cells |
-| cells (final, without taps and fill) | 63,552 | 65,092 (630 of them spare) |
+| workload power (TT) | 58.7 mW | 57.7 mW |
+| SLVT share | 20.2% of 64,535 cells | 19.5% of 66,282 cells |
+| cells (final, without taps and fill) | 64,535 | 66,282 (630 of them spare) |
 | spare cells | none | 630 (504 gates, 84 flops, 42 tie cells in 42 clusters) |
-| wire length | 643,314 um | 632,955 um |
-| hold buffers | 1,428 | 1,603 |
+| wire length | 661,678 um | 639,479 um |
+| hold buffers | 1,545 | 1,682 |
 
 ## Release
 
@@ -198,8 +217,10 @@ passed on commit 5ca1fff in 12 minutes 10 seconds with the machine to
 itself, on commit 5b5a666 in 18 minutes 31 seconds beside the clean
 run of run 20 and two sign-off runs, and on commit df10adb in 17 minutes
 6 seconds beside run 22's ECO stage and the base's sign-off, and on
-commit 2ff0475 (the flow and checks of the final commit) in 24 minutes 52
-seconds beside run 24's sign-off runs. Other targets:
+commit 2ff0475 in 24 minutes 52 seconds beside run 24's sign-off runs, and
+on commit e89ff6c (whose CI targets, checks and flow up to B's timing ECO
+are those of the final commit) in 25 minutes 14 seconds beside run 25's
+B timing ECO and sign-off run. Other targets:
 
 | Target | Does |
 |---|---|
@@ -252,11 +273,15 @@ jobs). From its first start at 01:04, with three restarts that took over
 the finished stages, the base wrote its GDS at 03:28 beside B's flow, and
 B finished detailed routing at about the same time, but its timing ECO,
 which routes the whole block again, was still in its first pass 45
-minutes later. Run 24 therefore finished by hand in its folder, and no `make
-signoff` has run to the end on the mended sources. `make handoff` has not
-been run on run 24's databases. The mode SDC writer and check passed on a
-base built in a scratch folder from the sources before the mends, with
-the stage scripts' thread counts lowered to four.
+minutes later. Run 24 therefore finished by hand in its folder, and run 25
+went on there: `eco2`'s ECO stage took 24 minutes from its patch to its
+routed database and 14 more to GDS, and its sign-off run 58 minutes
+beside B's work. B's timing ECO passes that route every net again took
+48 and 49 minutes each, beside other runs. A second clean checkout of run 25 rebuilt the base to GDS in 2
+hours at `THREADS=8` beside B's flow and the other runs, and was then
+stopped by a stray command, so no `make signoff` has run to the end on
+the mended sources. `make handoff` over the base, `eco1` and `eco2` took
+17 minutes in run 25's folder and passed its 12 mode SDC checks.
 
 The own checks cover what the command does not measure. On the final base
 database of run 10 they gave `SCAN PASS` (16 chains, 966 to 1,022 flops),
@@ -274,20 +299,34 @@ These were found by tests, by probes or by reasoning, and stay open:
 
 * Stepping B's spare flops cannot be proved by sign-off's `equiv` (35 of
   84 undecided, run 19, and the same 35 again when retried on the same
-  database in run 21, also with `patience = 4`); the `tool:` row in
+  database in run 21, also with `patience = 4`; 38 of 84 on the new
+  layout of run 25, all of them spare flops); the `tool:` row in
   `signoff/pending` stands, with the floorplan check's spare item in its
   place.
-* B's hold at FF is met by 3.0 ps, on a scan input in capture, which the
-  second pass of B's timing ECO mended from -5.5 ps. Flat timing at a top
-  can read hold inside a block a few picoseconds worse than the block
-  alone (`doc/integration.rst`, "Hold margin"); no timing ECO with a
-  larger hold margin was run on B. B's ECO stage routes
-  the whole block again because its incremental route stopped with
-  DRT-1231 on an untouched register pin (run 19). The sign-off command's
-  notes on closing (`signoff help closing`, "asap7, at 20,000 cells and
-  more") describe the same stop on untouched nets of a routed block and
-  the same cure (every wire destroyed, the guides kept); the cause inside
-  the router was not found.
+* A revision's patched copy of the sources (`build/hosho_ipp_<rev>/src`)
+  is made again only when a patch, `design.json`, the RTL, the flow
+  settings or the flow SDC change, and its synthesis follows the copy's
+  date. After a change to the bench or the documents alone, the ECO and B
+  sign-off targets of an existing build run the bench of the old copy; a
+  clean build is not affected. The ECO revisions' netlist, patch and
+  database rules also follow file dates, not content stamps, so an
+  unchanged base database with a new date makes them run again. Run 25
+  refreshed its copies by hand (`runs/25_eco2_b_mends.rst`).
+* B's timing ECO routes the whole block again in each of its three passes
+  (f60244d), because an incremental route stopped with DRT-1231 on an
+  untouched register pin (runs 19 and 25) or, where it ran, sent changed
+  nets round the crowded descriptor queue (run 25). Each full route moves
+  slew and hold by a few picoseconds, and the last pass's own route is
+  judged by nobody but sign-off: on run 25's layout four pins were 0.9 ps
+  over the slew limit at FF, and hold was met by 0.05 ps at FF. A
+  repair with margin before the last route, or an electrical repair that
+  keeps the routes, was not tried. The sign-off command's notes on
+  closing (`signoff help closing`, "asap7, at 20,000 cells and more")
+  describe the same stop on untouched nets of a routed block and a cure
+  (every wire destroyed, the guides kept); the cause inside the router
+  was not found. Flat timing at a top can read hold inside a block a few
+  picoseconds worse than the block alone (`doc/integration.rst`, "Hold
+  margin").
 * Run 21 rebuilt `eco2` with three new registers on other clock leaves
   than release 1.1's, because the ECO stage broke ties between leaves in
   an order of memory addresses (`runs/21_clean_four.rst`). The stage now
