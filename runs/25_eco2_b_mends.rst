@@ -146,6 +146,24 @@ written the new stamp, and the final report read::
    worst slack min 0.05
    tns max 0.00
 
+B's own checks passed on that database (``MACRO EDGES PASS``, ``SCAN
+PASS``, the floorplan check with 0 failed items and the listed
+utilization miss, 19.5% SLVT of 66,282 cells, 630 spare cells) and its
+sign-off run ended::
+
+   SIGNOFF FAIL hosho_ipp_b (not signed off): 26 passed; failed: electrical; open: equiv; not applicable: lock, frozen, antenna, levels, faults, record
+
+   fail slew/func/FF: 4 pins over; worst u_ingress/u_desc_queue/entries[1317]$_DFF_P_/D 0.3209 ns (at most 0.32)
+
+Setup and hold passed at every corner (setup +9.284 ps at SS, hold +0.052 ps at FF, shift setup +129.6 ps). The slew miss moved
+from one net of lane 1 (14 ps over) to four registers' D pins of the
+descriptor queue (0.9 ps over): each full route of the block moves such
+values by a few picoseconds, and the last pass's route is not judged
+before sign-off. No further pass was run. B
+stays open. ``equiv`` left 38 of the 84 spare flops undecided, all of
+them spare flops; that is the ``tool:`` row of ``signoff/pending``,
+tried again on the new layout.
+
 A clean checkout beside it
 --------------------------
 
@@ -162,24 +180,6 @@ line only, and the final report read the same slacks (+7.85 and +5.21
 ps). The GDS differs in 1,200 bytes, which were not looked into. No
 further stage ran in that folder, so no ``make signoff`` ran to the end
 on the mended sources in run 25.
-
-B's own checks passed on that database (``MACRO EDGES PASS``, ``SCAN
-PASS``, the floorplan check with 0 failed items and the listed
-utilization miss, 19.5% SLVT of 66,282 cells, 630 spare cells) and its
-sign-off run ended::
-
-   SIGNOFF FAIL hosho_ipp_b (not signed off): 26 passed; failed: electrical; open: equiv; not applicable: lock, frozen, antenna, levels, faults, record
-
-   fail slew/func/FF: 4 pins over; worst u_ingress/u_desc_queue/entries[1317]$_DFF_P_/D 0.3209 ns (at most 0.32)
-
-Setup and hold passed at every corner (setup +9.284 ps at SS, hold +0.052 ps at FF, shift setup +129.6 ps). The slew miss moved
-from one net of lane 1 (14 ps over) to four registers' D pins of the
-descriptor queue (0.9 ps over): each full route of the block moves such
-values by a few picoseconds, and the last pass's route is not judged
-before sign-off. There was no time in the session for another pass. B
-stays open. ``equiv`` left 38 of the 84 spare flops undecided, all of
-them spare flops; that is the ``tool:`` row of ``signoff/pending``,
-tried again as asked.
 
 Hand-off
 --------
