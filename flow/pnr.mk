@@ -52,14 +52,8 @@ pdn: $(BUILD)/2_3_pdn.odb
 global-place: $(BUILD)/3_1_gpl.odb
 scan-stitch: $(BUILD)/3_2_stitch.odb
 
-# Listed misses of the floorplan check. The capture and dispatch mends of
-# run 24 added about 1,170 cells after the outlines were fixed, and each
-# outline stays, since the die-area limits leave no room to grow it: the
-# base starts at 46.6% against 46%, and B above its planned 54.04%.
-FLOORPLAN_MISSES ?= utilization at floorplan
-
 place: $(BUILD)/3_3_place.odb
-	CHECK_MISSES='$(FLOORPLAN_MISSES)' CHECK_ODB=$< $(PNR_RUN) scripts/check_floorplan.tcl
+	CHECK_ODB=$< $(PNR_RUN) scripts/check_floorplan.tcl
 
 # CI runs through global placement and the scan stitch, which takes a
 # minute and lets the floorplan check read the chains.
@@ -68,7 +62,7 @@ ci-place: $(PLACED_ODB)
 
 CHECK_ODB ?= $(PLACED_ODB)
 check-floorplan:
-	CHECK_MISSES='$(FLOORPLAN_MISSES)' CHECK_ODB=$(CHECK_ODB) $(PNR_RUN) scripts/check_floorplan.tcl
+	CHECK_ODB=$(CHECK_ODB) $(PNR_RUN) scripts/check_floorplan.tcl
 
 # The stitch also writes the chain table.
 $(BUILD)/scan_chains.tsv: $(BUILD)/3_2_stitch.odb ;

@@ -26,26 +26,11 @@ set aspect_margin 0.005
 set chain_length_margin 0.25
 
 set failures 0
-set misses 0
-
-# Items in CHECK_MISSES (comma-separated) are known misses, each with its
-# reason where the list is set. Such an item prints MISS when it fails, and
-# fails when it passes, so that the list stays true.
-set listed_misses [expr {[info exists ::env(CHECK_MISSES)] ? [split $::env(CHECK_MISSES) ,] : {}}]
 
 proc item {name body} {
-  global failures misses listed_misses
-  set listed [expr {$name in $listed_misses}]
+  global failures
   if {[catch {uplevel 1 $body} result]} {
-    if {$listed} {
-      puts "MISS  $name: $result"
-      incr misses
-    } else {
-      puts "FAIL  $name: $result"
-      incr failures
-    }
-  } elseif {$listed} {
-    puts "FAIL  $name: listed as a miss, but $result"
+    puts "FAIL  $name: $result"
     incr failures
   } else {
     puts "PASS  $name: $result"
@@ -807,5 +792,5 @@ if {[info exists spare_prefix]} {
   }
 }
 
-puts "check_floorplan: $failures failed, $misses listed misses"
+puts "check_floorplan: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -43,18 +43,25 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set row_height [um [$site getHeight]]
 
-# B's outline is set in flow/b/settings.tcl from its first synthesis.
+# B's outline is set in flow/b/settings.tcl. The core is centred in the
+# die from east to west, and its south margin grows by whole rows from the
+# minimum until the north core edge, and with it every lane macro flush
+# against that edge, has its M4 pins on tracks, and in arrangement a the
+# south core edge as well.
+lassign $die_size die_width die_height
 lassign $core_size core_width core_height
-
-# The south margin grows by whole rows until the north core edge, and with
-# it every lane macro flush against that edge, has its M4 pins on tracks,
-# and in arrangement a the south core edge as well.
+set west_margin [expr {($die_width - $core_width) / 2}]
 set m4_pitch [[[ord::get_db_tech] findLayer M4] getPitch]
 set ram_height_dbu [[[ord::get_db] findMaster $ram_master] getHeight]
-set south_margin $die_margin
+set south_margin $die_margin_min
 while {([dbu [expr {$south_margin + $core_height}]] - $ram_height_dbu) % $m4_pitch ||
        ($south_lane_macros && [dbu $south_margin] % $m4_pitch)} {
   set south_margin [expr {$south_margin + $row_height}]
+}
+set north_margin [expr {$die_height - $south_margin - $core_height}]
+if {$west_margin < $die_margin_min || $north_margin < $die_margin_min - 1e-6} {
+  error [format "core %.3f x %.3f um leaves margins of %.3f (west) and %.3f um (north)" \
+    $core_width $core_height $west_margin $north_margin]
 }
 puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.2f%%, aspect %.3f" \
   $cell_area $macro_area $core_width $core_height \
@@ -62,8 +69,8 @@ puts [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization 
   [expr {$core_width / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_width + 2 * $die_margin}] [expr {$south_margin + $core_height + $die_margin}]] \
-  -core_area [list $die_margin $south_margin [expr {$die_margin + $core_width}] [expr {$south_margin + $core_height}]]
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $west_margin $south_margin [expr {$west_margin + $core_width}] [expr {$south_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # MACRO COLUMNS
@@ -114,9 +121,9 @@ proc snap {value grid} {
   return [expr {$grid * round($value / $grid)}]
 }
 
-set core_x0 $die_margin
+set core_x0 $west_margin
 set core_y0 $south_margin
-set core_x1 [expr {$die_margin + $core_width}]
+set core_x1 [expr {$west_margin + $core_width}]
 set core_y1 [expr {$south_margin + $core_height}]
 
 # Lane macros face their pins (west edge) to the lane's own channel.

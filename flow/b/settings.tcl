@@ -6,10 +6,11 @@
 
 # OUTLINE
 # From B's first synthesis on whole sites and rows (doc/plan.rst, "Stepping
-# B"): the largest core at 1.4:1 whose die stays within 30,000 um2, with a
-# height on a multiple of 2.16 um, so that a lane macro flush with either
-# the north or the south core edge has its M4 pins on tracks.
-set core_size {199.584 142.56}
+# B"): the die of the largest core at 1.4:1 within 30,000 um2 and 2.16 um
+# margins. The core inside it is sized for the planned utilization of the
+# netlist with the capture and dispatch mends.
+set die_size {203.904 146.88}
+set core_size {200.88 143.64}
 set planned_utilization 0.5404          ;# cells and macros over the core at the floorplan (54.04%)
 
 # ARRANGEMENT

@@ -6,9 +6,9 @@ set ram_master fakeram7_64x256
 set regfile_master fakeregfile_64x64
 
 # FLOORPLAN
-set core_size {216.432 154.44}         ;# um, 46% of the first synthesis at 1.4:1
-
-set die_margin 2.16
+set die_size {220.752 159.84}          ;# um, fixed at RTL freeze
+set core_size {217.512 155.52}         ;# um, 46% of the netlist at 1.4:1 within that die
+set die_margin_min 1.08
 
 set capture_width_min 24.0
 set dispatch_width_min 14.0
