@@ -57,25 +57,28 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sha256
 ECO_REROUTE ?=
 
 # The last timing misses are repaired on the routed database with extracted
-# parasitics. With no miss the database passes through unchanged.
-STAMP_FILES_5_2_eco = $(PNR_SCRIPTS)/eco_extract.tcl $(PNR_SCRIPTS)/eco_timing.tcl $(PNR_COMMON) \
-	constraints/flow.sdc $(BUILD)/5_route.odb
+# parasitics. With no miss the database passes through unchanged. A driver
+# that the last extraction still finds over the slew or capacitance limit
+# then takes its SLVT twin, which keeps every wire (eco_swap.tcl).
+STAMP_FILES_5_2_eco = $(PNR_SCRIPTS)/eco_extract.tcl $(PNR_SCRIPTS)/eco_timing.tcl $(PNR_SCRIPTS)/eco_swap.tcl \
+	$(PNR_COMMON) constraints/flow.sdc $(BUILD)/5_route.odb
 STAMP_TEXT_5_2_eco = $(DONT_USE) $(OPENROAD_VERSION)$(if $(ECO_REROUTE), $(ECO_REROUTE) in three passes)
 
 eco-timing: $(BUILD)/5_2_eco.odb
 
 # With ECO_REROUTE=all the stage runs three times, each pass from the
 # last one's extraction, and each repairs and then routes every net again
-# (5_2_eco_1, 5_2_eco_2, 5_2_eco). An incremental second pass routed some
-# of its 208 changed nets around the crowded descriptor queue, up to 80 um
-# out of their way, which cost 140 ps of setup after extraction, and an
-# incremental third pass stopped with DRT-1231 on an untouched register
-# pin. After two passes one fan-out net of 88 loads had 334 ps of slew at
-# FF against the limit of 320, which only the third pass sees (run 25).
+# (5_2_eco_1 to 5_2_eco_3). Routed incrementally, B's changed nets
+# went around the crowded descriptor queue, up to 80 um out of their way,
+# and an incremental route stopped with DRT-1231 on an untouched register
+# pin. Each full route moves the slew of a few fan-out nets, which only
+# the next extraction shows.
 ifeq ($(ECO_REROUTE),)
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 	$(call route_run,flow.sdc) -log $(BUILD)/5_2_extract.log $(PNR_SCRIPTS)/eco_extract.tcl
-	$(call route_run,flow.sdc) -log $(BUILD)/5_2_eco.log $(PNR_SCRIPTS)/eco_timing.tcl
+	$(call route_run,flow.sdc,PNR_ECO_TO=5_2_eco_1) -log $(BUILD)/5_2_eco_1.log $(PNR_SCRIPTS)/eco_timing.tcl
+	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1) -log $(BUILD)/5_2_extract_swap.log $(PNR_SCRIPTS)/eco_extract.tcl
+	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1) -log $(BUILD)/5_2_swap.log $(PNR_SCRIPTS)/eco_swap.tcl
 else
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 	$(call route_run,flow.sdc) -log $(BUILD)/5_2_extract.log $(PNR_SCRIPTS)/eco_extract.tcl
@@ -84,8 +87,10 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1 PNR_ECO_TO=5_2_eco_2) -log $(BUILD)/5_2_eco_2.log \
 		$(PNR_SCRIPTS)/eco_timing.tcl
 	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_2) -log $(BUILD)/5_2_extract_3.log $(PNR_SCRIPTS)/eco_extract.tcl
-	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_2) -log $(BUILD)/5_2_eco.log \
+	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_2 PNR_ECO_TO=5_2_eco_3) -log $(BUILD)/5_2_eco_3.log \
 		$(PNR_SCRIPTS)/eco_timing.tcl
+	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_3) -log $(BUILD)/5_2_extract_swap.log $(PNR_SCRIPTS)/eco_extract.tcl
+	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_3) -log $(BUILD)/5_2_swap.log $(PNR_SCRIPTS)/eco_swap.tcl
 endif
 
 # FILL, FINAL DATABASE AND REPORTS

@@ -1,9 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-# A derivative may run the stage twice (route.mk): the first pass writes
-# PNR_ECO_TO, and the second reads it as PNR_ECO_FROM. The base runs one
-# pass from 5_route to 5_2_eco.
+# Each pass reads PNR_ECO_FROM and writes PNR_ECO_TO (route.mk). The base
+# runs one pass from 5_route and stepping B three.
 set eco_from [expr {[info exists ::env(PNR_ECO_FROM)] && $::env(PNR_ECO_FROM) ne "" ? $::env(PNR_ECO_FROM) : "5_route"}]
 set eco_to [expr {[info exists ::env(PNR_ECO_TO)] && $::env(PNR_ECO_TO) ne "" ? $::env(PNR_ECO_TO) : "5_2_eco"}]
 load_stage $build/$eco_from.odb
