@@ -8,11 +8,8 @@
 # scripts stay as they are.
 B_BUILD := build/$(DESIGN)_b
 B_SETTINGS := flow/b/settings.tcl
-# The routed timing ECO routes every signal net again: B's incremental ECO
-# route stopped with DRT-1231 on an untouched register's pin, also with the
-# nets of every cell within 1 um of a changed one routed again (run 19).
 B_VARS = PNR_SETTINGS=$(B_SETTINGS) FLOORPLAN_SCRIPT=flow/b/floorplan.tcl \
-	GLOBAL_PLACE_SCRIPT=flow/b/global_place.tcl ECO_REROUTE=all
+	GLOBAL_PLACE_SCRIPT=flow/b/global_place.tcl
 # The synthesized netlist is made by the top-level rule in flow/eco.mk and
 # taken as built below.
 b_make = $(MAKE) --no-print-directory -o $(1)/1_synth.v BUILD=$(1) $(B_VARS) $(2)

@@ -2,7 +2,7 @@ ROUTE_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # Stages up to routing repair with the flow's constraints, in which scan
 # enable is free. The final reports and the views are in functional mode.
-route_run = $(PNR_ENV) PNR_ECO_REROUTE=$(ECO_REROUTE) FLOW_HOME=$(FLOW_HOME) PNR_BUILD=$(BUILD) PNR_SDC=constraints/$(1) \
+route_run = $(PNR_ENV) FLOW_HOME=$(FLOW_HOME) PNR_BUILD=$(BUILD) PNR_SDC=constraints/$(1) \
 	PNR_DONT_USE='$(DONT_USE)' QT_QPA_PLATFORM=offscreen TMPDIR=/tmp $(2) \
 	$(OPENROAD) -exit -no_splash -threads $(THREADS)
 
@@ -52,34 +52,20 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sha256
 	$(call route_run,flow.sdc) -log $(BUILD)/5_route.log $(PNR_SCRIPTS)/detail_route.tcl
 
 # TIMING ECO
-# A derivative may set ECO_REROUTE=all, and every signal net is routed
-# again after the ECO's repair.
-ECO_REROUTE ?=
-
 # The last timing misses are repaired on the routed database with extracted
-# parasitics. With no miss the database passes through unchanged. A driver
-# that the last extraction still finds over the slew or capacitance limit
-# then takes its SLVT twin, which keeps every wire (eco_swap.tcl).
+# parasitics, in three passes, each from the last one's extraction (5_2_eco_1
+# to 5_2_eco_3). A pass with no miss passes the database through unchanged,
+# and one that repairs routes every net again, since each incremental route
+# of the changed nets stopped with DRT-1231. Each full route moves the
+# slew of a few fan-out nets, which only the next extraction shows, so a
+# driver still over the slew or capacitance limit then takes its SLVT twin,
+# which keeps every wire (eco_swap.tcl).
 STAMP_FILES_5_2_eco = $(PNR_SCRIPTS)/eco_extract.tcl $(PNR_SCRIPTS)/eco_timing.tcl $(PNR_SCRIPTS)/eco_swap.tcl \
 	$(PNR_COMMON) constraints/flow.sdc $(BUILD)/5_route.odb
-STAMP_TEXT_5_2_eco = $(DONT_USE) $(OPENROAD_VERSION)$(if $(ECO_REROUTE), $(ECO_REROUTE) in three passes)
+STAMP_TEXT_5_2_eco = $(DONT_USE) $(OPENROAD_VERSION)
 
 eco-timing: $(BUILD)/5_2_eco.odb
 
-# With ECO_REROUTE=all the stage runs three times, each pass from the
-# last one's extraction, and each repairs and then routes every net again
-# (5_2_eco_1 to 5_2_eco_3). Routed incrementally, B's changed nets
-# went around the crowded descriptor queue, up to 80 um out of their way,
-# and an incremental route stopped with DRT-1231 on an untouched register
-# pin. Each full route moves the slew of a few fan-out nets, which only
-# the next extraction shows.
-ifeq ($(ECO_REROUTE),)
-$(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
-	$(call route_run,flow.sdc) -log $(BUILD)/5_2_extract.log $(PNR_SCRIPTS)/eco_extract.tcl
-	$(call route_run,flow.sdc,PNR_ECO_TO=5_2_eco_1) -log $(BUILD)/5_2_eco_1.log $(PNR_SCRIPTS)/eco_timing.tcl
-	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1) -log $(BUILD)/5_2_extract_swap.log $(PNR_SCRIPTS)/eco_extract.tcl
-	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_1) -log $(BUILD)/5_2_swap.log $(PNR_SCRIPTS)/eco_swap.tcl
-else
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 	$(call route_run,flow.sdc) -log $(BUILD)/5_2_extract.log $(PNR_SCRIPTS)/eco_extract.tcl
 	$(call route_run,flow.sdc,PNR_ECO_TO=5_2_eco_1) -log $(BUILD)/5_2_eco_1.log $(PNR_SCRIPTS)/eco_timing.tcl
@@ -91,7 +77,6 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_2_eco.sha256
 		$(PNR_SCRIPTS)/eco_timing.tcl
 	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_3) -log $(BUILD)/5_2_extract_swap.log $(PNR_SCRIPTS)/eco_extract.tcl
 	$(call route_run,flow.sdc,PNR_ECO_FROM=5_2_eco_3) -log $(BUILD)/5_2_swap.log $(PNR_SCRIPTS)/eco_swap.tcl
-endif
 
 # FILL, FINAL DATABASE AND REPORTS
 STAMP_FILES_finish = $(PNR_SCRIPTS)/finish.tcl $(PNR_COMMON) constraints/func.sdc constraints/flow.sdc $(BUILD)/5_2_eco.odb

@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
-# Each pass reads PNR_ECO_FROM and writes PNR_ECO_TO (route.mk). The base
-# runs one pass from 5_route and stepping B three.
+# Each of the three passes reads PNR_ECO_FROM and writes PNR_ECO_TO
+# (route.mk).
 set eco_from [expr {[info exists ::env(PNR_ECO_FROM)] && $::env(PNR_ECO_FROM) ne "" ? $::env(PNR_ECO_FROM) : "5_route"}]
 set eco_to [expr {[info exists ::env(PNR_ECO_TO)] && $::env(PNR_ECO_TO) ne "" ? $::env(PNR_ECO_TO) : "5_2_eco"}]
 load_stage $build/$eco_from.odb
@@ -97,8 +97,7 @@ proc split_leaf {net index} {
 
 # REPAIR
 # Nothing is touched when slacks and electrical limits are met. Otherwise
-# the repaired cells are placed, the nets on every new, resized or moved
-# cell lose their wires, and only those nets are routed again.
+# the repaired cells are placed and the design is routed again.
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [llength $split_leaves] > 0} {
   global_route -start_incremental
   # A second pass numbers its splits on from the first pass's.
@@ -152,27 +151,24 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0 || [llength $split_le
   puts "eco: $changed new, resized or moved cells, [llength $nets] nets routed again"
   global_route -end_incremental -congestion_report_file $build/${eco_to}_congestion.rpt
 
-  # A derivative may route every signal net again (PNR_ECO_REROUTE=all from
-  # its make rules): stepping B's incremental route stopped with DRT-1231
-  # on an untouched register's pin with no cell moved near it (run 19).
-  # Every wire is destroyed and the global route made anew, as in the
-  # route stage. The base routes only the nets above.
-  if {[info exists ::env(PNR_ECO_REROUTE)] && $::env(PNR_ECO_REROUTE) eq "all"} {
-    set rerouted 0
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
+  # Every signal net is then routed again, as in the route stage. Routed
+  # incrementally, the changed nets stopped with DRT-1231 on an untouched
+  # register pin, in stepping B (runs 19 and 25) and in the base (run 26,
+  # also with the access points found again first).
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    puts "eco: every signal net routed again ($rerouted wires destroyed)"
-    pin_access
-    global_route -congestion_iterations 50 -congestion_report_file $build/${eco_to}_congestion.rpt
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
   }
+  puts "eco: every signal net routed again ($rerouted wires destroyed)"
+  pin_access
+  global_route -congestion_iterations 50 -congestion_report_file $build/${eco_to}_congestion.rpt
 
   set_thread_count 12
   file delete -force $build/${eco_to}_drc.rpt
