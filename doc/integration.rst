@@ -8,8 +8,9 @@ pins is in ``doc/interface.rst``.
 Outline and pins
 ----------------
 
-The core is 216.43 x 154.44 um inside a die of 220.75 x 159.84 um. The outline
-was fixed at RTL freeze and is the same for every revision.
+The die is 220.752 x 159.84 um and holds a core of 217.512 x 155.52 um at
+(1.62, 2.16) um. The die was fixed at RTL freeze and is the same for every
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +80,8 @@ The mean clock arrival at the block's registers, from the clock pin, is:
      - 213 ps
 
 These come from the sign-off run on the final layout of the base revision
-(run 24). The port
+in run 24, on the floorplan before run 26; the base of run 26 has not been
+signed off. The port
 budgets count from these arrivals, so the top balances its own registers
 that talk to the block against them.
 
@@ -89,7 +91,7 @@ Scan chains
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
 shifted at up to 100 MHz with ``scan_en`` high and ``test_mode`` high.
 Chains 0 to 4 hold the ``clk_mac`` flops and chains 5 to 15 the
-``clk_core`` flops, 992 to 1,025 flops a chain (16,036 in all, run 24). Each chain
+``clk_core`` flops, 992 to 1,025 flops a chain (16,036 in all, runs 24 and 26). Each chain
 is clocked by its own domain's clock pin. The scan flops have only an
 inverting output, so a chain inverts at every flop. The chain table, with
 the order and inversion of every flop, is written by the flow
@@ -119,7 +121,9 @@ and must be budgeted at the top. The SRAM power assumed is 2.0 mW per
 64x256 macro and 1.2 mW per 64x64 macro, on top of the Liberty's charge
 for each clock edge. On the line-rate workload the block draws 58.7 mW at
 TT, and the worst static drop is 1.55% on VDD and 1.78% on VSS (sign-off,
-run 24).
+run 24, with 81 VDD and 66 VSS feed points). The core of run 26 sits
+0.54 um further west, and with it the M9 straps, so six VSS feed points
+fall off the straps under their pads and the grid has 60.
 
 Configuration packets
 ---------------------
@@ -146,20 +150,20 @@ starts from. Their timing budgets are the same.
    * - base
      - as in ``doc/interface.rst``
      - netlist freeze (run 10), laid out again from the mended sources
-       (run 24)
-     - yes (run 24)
+       (run 24) and in the grown core (run 26)
+     - run 24 on the floorplan before; run 26 misses hold at FF
    * - ``eco1``
      - overrun stop: a walk whose next base reaches byte 64 ends as
        ``TRUNCATED`` and the frame takes its port default
      - 16 gates added and 4 removed in the three lanes (runs 11 and 24)
-     - yes (run 24)
+     - run 24 on the floorplan before; not laid out in the grown core
    * - ``eco2``
      - ``eco1`` plus PCP trust: bit 5 of each port default word is a trust
        bit, and a frame with no rule match on a trusted port takes the
        outer VLAN tag's PCP as its priority
      - 150 cells added (48 of them scan flops on existing clock-gate
        leaves and chains, 4 of them hold buffers), none removed (run 25)
-     - yes (run 25)
+     - run 25 on the floorplan before; not laid out in the grown core
 
 The ECO revisions' patched specification is in ``eco/``. In ``eco2`` the
 scan chains hold 16,084 flops instead of 16,036, and the chain table of
@@ -176,15 +180,15 @@ starting utilization (54.04%); the base and its ECO revisions remain the
 tile of the requirements' outline.
 
 Outline
-   Core 199.584 x 142.56 um (1.400:1) at (2.16, 2.16) um inside a die of
+   Core 200.88 x 143.64 um (1.398:1) at (1.512, 1.08) um inside a die of
    203.904 x 146.88 um (29,949.4 um2). The lane macros are flush with the
    north core edge, the east one flush with the east core edge; the FIFO
-   columns stand 16.62 um from the west core edge.
+   columns stand 16.88 um from the west core edge.
 
 Pins
    The same edges and layers as the base, at new positions (centres in um
-   from the die's south-west corner, read from B's placed database, which
-   the later stages do not change):
+   from the die's south-west corner, read from B's placed database of run
+   26, which the later stages do not change):
 
    .. list-table::
       :header-rows: 1
@@ -194,35 +198,35 @@ Pins
         - Span
       * - ``pb_*`` (276)
         - west, M4
-        - y 3.08 to 133.36
+        - y 10.76 to 132.88
       * - ``clk_mac``
         - west, M4
         - y 83.44
       * - ``res_*`` (19)
         - east, M4
-        - y 31.79 to 35.44, inside the region from the core's south edge
-          to 6 um below the east lane macro (2.16 to 91.92)
+        - y 52.52 to 55.50, inside the region from the core's south edge
+          to 6 um below the east lane macro (1.08 to 91.92)
       * - ``clk_core``
         - south, M5
         - x 91.98
       * - ``rst_core_n``, ``rst_mac_n``, ``scan_en``, ``test_mode``
         - south, M5
-        - x 0.78 to 106.86
+        - x 0.78 to 97.93
       * - ``scan_in[i]``, ``scan_out[i]``
         - south, M5
-        - x 2.22 to 200.84, pair ``i`` in the ``i``-th sixteenth of the
+        - x 1.55 to 199.12, pair ``i`` in the ``i``-th sixteenth of the
           core width
 
 Feed points
    ``signoff/hosho_ipp_b.power.toml``, written by ``flow/scripts/pdn.tcl``
    from B's die: the base's checkerboard of 16 um pads at a 35 um pitch,
    here 6 x 4 bumps, 12 a rail, each feeding the M9 straps under its pad
-   at three points (60 points a rail).
+   at three points (60 VDD and 54 VSS points, run 26).
 
 Clock arrival
    The mean clock arrival at B's registers from the clock pin is, at SS,
-   TT and FF, 394, 285 and 224 ps on ``clk_core`` and 380, 274 and 215 ps
-   on ``clk_mac`` (sign-off, run 25). The port budgets count from these
+   TT and FF, 404, 293 and 232 ps on ``clk_core`` and 373, 270 and 213 ps
+   on ``clk_mac`` (sign-off, run 26). The port budgets count from these
    arrivals as in the base.
 
 Spare cells
@@ -232,8 +236,8 @@ Spare cells
    spare flops are on the scan chains, which hold 16,168 flops in B.
 
 Hold margin
-   B's worst hold slack inside the block is +0.05 ps at FF (sign-off,
-   run 25), against +5.2 ps in the base. The
+   B's worst hold slack inside the block is +3.1 ps at FF (sign-off,
+   run 26), against +5.2 ps in the base of run 24. The
    sign-off command's notes on closing (``signoff help closing``, "asap7,
    at 20,000 cells and more") report hold inside a block 4 to 6 ps worse
    in flat timing at a top than alone, so a top that times B flat may

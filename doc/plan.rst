@@ -417,14 +417,20 @@ Floorplan
 
 The outline is a 1.4:1 rectangle sized for 46% starting utilization
 (standard cells of the synthesized netlist plus macros, over the core area).
-The first synthesis gives 8,836 um2 of cells and 6,541 um2 of macros, so the
-core is (8,836 + 6,541) / 0.46 = 33,430 um2, which is 216.4 x 154.4 um
-(216.432 x 154.44 um on whole sites and rows). With 2.16 um margins and the
-south margin raised to 3.24 um, so that the lane macros' M4 pins fall on
-tracks, the die is 220.752 x 159.84 um (35,285 um2). The outline is fixed at
-RTL freeze, so the floorplan stage takes the core size as a setting and
-only prints the utilization that a later netlist gives (46.02% with the
-macro clock gates).
+The die was fixed at RTL freeze from the first synthesis, 8,836 um2 of
+cells and 6,541 um2 of macros: a core of 216.432 x 154.44 um with 2.16 um
+margins, and the south margin raised to 3.24 um so that the lane macros'
+M4 pins fall on tracks, give a die of 220.752 x 159.84 um (35,285 um2,
+against the goal of 35,300 um2).
+
+The die stays, and the core inside it is sized for the current netlist.
+With the capture and dispatch mends the cells take 9,021 um2, so 46% needs
+a core of (9,021 + 6,541) / 0.46 = 33,830 um2. On whole sites and rows that
+is 217.512 x 155.52 um (1.399:1), at 46.00%. The core is centred from east
+to west (1.62 um margins), and the south margin grows by rows from 1.08 um
+until the lane macros' pins are on tracks, which gives 2.16 um south and
+north. The floorplan stage takes the die and core sizes as settings and
+prints the utilization that the netlist gives.
 
 The strips are derived inside that width:
 
@@ -435,9 +441,9 @@ The strips are derived inside that width:
   facing capture and the east one facing dispatch;
 * capture needs at least 24 um and dispatch 14 um.
 
-That is 3 x 51.25 + 16.7 + 24 + 14 = 208.5 um, and the remaining 7.9 um is
+That is 3 x 51.25 + 16.7 + 24 + 14 = 208.5 um, and the remaining 9.0 um is
 shared over capture, dispatch and the lanes, which gives lane columns of
-52.84 um and a 19.6 um channel in front of every lane macro's pins.
+53.06 um and a 19.8 um channel in front of every lane macro's pins.
 
 * The port bus enters on the west edge with ``clk_mac``, the results leave
   on the east edge, and test, resets and ``clk_core`` are on the south edge.
@@ -584,21 +590,29 @@ Sources and flow
    rules on B's own build folder and stamps, with ``flow/b/settings.tcl``
    read over the base's settings, and B's own floorplan
    (``flow/b/floorplan.tcl``) and global placement with spare cells
-   (``flow/b/global_place.tcl``, ``flow/b/spares.tcl``). The base's
-   settings and stage scripts are not changed (DR17).
+   (``flow/b/global_place.tcl``, ``flow/b/spares.tcl``). Nothing of B's
+   reaches the base's settings and stage scripts (DR17).
 
 Outline
-   The core keeps 1.4:1 on whole sites and rows, and a lane macro flush
-   with either core edge must have its M4 pins on tracks, so the core
-   height is a multiple of 2.16 um (run 17). The largest such core whose
-   die stays within the goal is 199.584 x 142.56 um, with a die of 203.904
-   x 146.88 um = 29,949.4 um2. B's 8,835.6 um2 of cells and 6,540.9 um2 of
-   macros fill 54.04% of it at the floorplan, the planned utilization that
-   B's floorplan check holds (DR14, DR15).
+   The die was derived from B's first synthesis: the core keeps 1.4:1 on
+   whole sites and rows, and a lane macro flush with either core edge must
+   have its M4 pins on tracks, so the core height was a multiple of
+   2.16 um (run 17). The largest such core whose die stays within the goal
+   with 2.16 um margins was 199.584 x 142.56 um, with a die of 203.904 x
+   146.88 um = 29,949.4 um2. B's 8,835.6 um2 of cells and 6,540.9 um2 of
+   macros filled 54.04% of that core at the floorplan, the planned
+   utilization that B's floorplan check holds (DR14, DR15).
+
+   The die stays. With the capture and dispatch mends B's cells take
+   9,053.7 um2, and the core inside the die is sized for 54.04% again:
+   200.88 x 143.64 um (1.398:1) on whole sites and rows, at 54.05%. It is
+   centred from east to west (1.512 um margins), and in arrangement (b),
+   where only the north core edge holds lane macros, the south margin of
+   1.08 um puts their pins on tracks, with 2.16 um to the north.
 
 Floorplan
    Capture, the FIFO columns and dispatch need 24 + 16.7 + 14 um and each
-   lane column 51.25 um, 208.5 um in all, against 199.6 um. Two
+   lane column 51.25 um, 208.5 um in all, against 200.9 um. Two
    arrangements were taken to global route with the grid (run 18): (a) two
    lane macros flush north and the third in the south-east corner, with the
    results pins on the east edge above it, and (b) the base's three
@@ -608,13 +622,13 @@ Floorplan
    (a)'s -7.9 ps, where the core reset's fan-out had spread across the
    die. B takes (b):
 
-   * capture 16.62 um wide, which leaves 14 um of rows west of the FIFO's
+   * capture 16.88 um wide, which leaves 14 um of rows west of the FIFO's
      keep-out and its 6 um pin channel inside them (minimum 16 um);
    * the two FIFO columns back to back, 16.72 um, centred in height;
-   * dispatch 10.62 um (minimum 10 um), which with the 18.6 um in front of
+   * dispatch 10.88 um (minimum 10 um), which with the 18.9 um in front of
      lane 0's macro gives a row of about 25 um between the FIFO and that
      macro;
-   * three lane columns of 51.87 um, each macro flush with the north edge
+   * three lane columns of 52.13 um, each macro flush with the north edge
      and facing west, the east one flush with the east edge, and the
      results pins on the east edge below it, as in the base.
 
@@ -645,13 +659,14 @@ Spare cells
    locates every one on the final database.
 
 Timing ECO
-   B runs the base's timing ECO stage with two settings of its own
-   (``flow/b.mk``): after its repair the first pass routes the whole block
-   again, because the incremental route stopped with DRT-1231 on an
-   unchanged register pin (run 19), and a second pass repairs what the new
-   route moved and routes the whole block again as well, because an
-   incremental route of its changed nets detoured some of them around the
-   descriptor queue and lost 140 ps of setup (run 25).
+   B runs the base's timing ECO stage: three passes of repair on extracted
+   parasitics, each repair followed by a route of the whole block, and
+   then the driver swap (``flow/route.mk``). The whole-block route was B's
+   own setting first, because B's incremental route stopped with DRT-1231
+   on an unchanged register pin (run 19) and an incremental route of its
+   changed nets detoured some of them around the descriptor queue and lost
+   140 ps of setup (run 25). The base's incremental route stopped the same
+   way in run 26.
 
 Sign-off
    The base's own checks (scan shift simulation, four-state check, macro

@@ -4,8 +4,8 @@
 # the design implemented afresh in a tile of at most 30,000 um2 with spare
 # cells. B runs the base's stage rules on its own build folder, with its own
 # stamps, its settings read over the base's (flow/b/settings.tcl), and its
-# own floorplan and global placement scripts. The base's settings and stage
-# scripts stay as they are.
+# own floorplan and global placement scripts, so that nothing of B's
+# reaches the base's settings and stage scripts.
 B_BUILD := build/$(DESIGN)_b
 B_SETTINGS := flow/b/settings.tcl
 B_VARS = PNR_SETTINGS=$(B_SETTINGS) FLOORPLAN_SCRIPT=flow/b/floorplan.tcl \

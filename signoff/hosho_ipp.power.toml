@@ -1,3 +1,3 @@
 [power]
-sources.VDD = [["M9", 17.560, 4.587], ["M9", 17.560, 9.920], ["M9", 17.560, 15.253], ["M9", 28.360, 4.587], ["M9", 28.360, 9.920], ["M9", 28.360, 15.253], ["M9", 93.160, 4.587], ["M9", 93.160, 9.920], ["M9", 93.160, 15.253], ["M9", 157.960, 4.587], ["M9", 157.960, 9.920], ["M9", 157.960, 15.253], ["M9", 168.760, 4.587], ["M9", 168.760, 9.920], ["M9", 168.760, 15.253], ["M9", 49.960, 39.587], ["M9", 49.960, 44.920], ["M9", 49.960, 50.253], ["M9", 60.760, 39.587], ["M9", 60.760, 44.920], ["M9", 60.760, 50.253], ["M9", 125.560, 39.587], ["M9", 125.560, 44.920], ["M9", 125.560, 50.253], ["M9", 136.360, 39.587], ["M9", 136.360, 44.920], ["M9", 136.360, 50.253], ["M9", 190.360, 39.587], ["M9", 190.360, 44.920], ["M9", 190.360, 50.253], ["M9", 201.160, 39.587], ["M9", 201.160, 44.920], ["M9", 201.160, 50.253], ["M9", 17.560, 74.587], ["M9", 17.560, 79.920], ["M9", 17.560, 85.253], ["M9", 28.360, 74.587], ["M9", 28.360, 79.920], ["M9", 28.360, 85.253], ["M9", 93.160, 74.587], ["M9", 93.160, 79.920], ["M9", 93.160, 85.253], ["M9", 157.960, 74.587], ["M9", 157.960, 79.920], ["M9", 157.960, 85.253], ["M9", 168.760, 74.587], ["M9", 168.760, 79.920], ["M9", 168.760, 85.253], ["M9", 49.960, 109.587], ["M9", 49.960, 114.920], ["M9", 49.960, 120.253], ["M9", 60.760, 109.587], ["M9", 60.760, 114.920], ["M9", 60.760, 120.253], ["M9", 125.560, 109.587], ["M9", 125.560, 114.920], ["M9", 125.560, 120.253], ["M9", 136.360, 109.587], ["M9", 136.360, 114.920], ["M9", 136.360, 120.253], ["M9", 190.360, 109.587], ["M9", 190.360, 114.920], ["M9", 190.360, 120.253], ["M9", 201.160, 109.587], ["M9", 201.160, 114.920], ["M9", 201.160, 120.253], ["M9", 17.560, 144.587], ["M9", 17.560, 149.920], ["M9", 17.560, 155.253], ["M9", 28.360, 144.587], ["M9", 28.360, 149.920], ["M9", 28.360, 155.253], ["M9", 93.160, 144.587], ["M9", 93.160, 149.920], ["M9", 93.160, 155.253], ["M9", 157.960, 144.587], ["M9", 157.960, 149.920], ["M9", 157.960, 155.253], ["M9", 168.760, 144.587], ["M9", 168.760, 149.920], ["M9", 168.760, 155.253]]
-sources.VSS = [["M9", 57.160, 4.587], ["M9", 57.160, 9.920], ["M9", 57.160, 15.253], ["M9", 121.960, 4.587], ["M9", 121.960, 9.920], ["M9", 121.960, 15.253], ["M9", 132.760, 4.587], ["M9", 132.760, 9.920], ["M9", 132.760, 15.253], ["M9", 197.560, 4.587], ["M9", 197.560, 9.920], ["M9", 197.560, 15.253], ["M9", 24.760, 39.587], ["M9", 24.760, 44.920], ["M9", 24.760, 50.253], ["M9", 89.560, 39.587], ["M9", 89.560, 44.920], ["M9", 89.560, 50.253], ["M9", 100.360, 39.587], ["M9", 100.360, 44.920], ["M9", 100.360, 50.253], ["M9", 154.360, 39.587], ["M9", 154.360, 44.920], ["M9", 154.360, 50.253], ["M9", 165.160, 39.587], ["M9", 165.160, 44.920], ["M9", 165.160, 50.253], ["M9", 57.160, 74.587], ["M9", 57.160, 79.920], ["M9", 57.160, 85.253], ["M9", 121.960, 74.587], ["M9", 121.960, 79.920], ["M9", 121.960, 85.253], ["M9", 132.760, 74.587], ["M9", 132.760, 79.920], ["M9", 132.760, 85.253], ["M9", 197.560, 74.587], ["M9", 197.560, 79.920], ["M9", 197.560, 85.253], ["M9", 24.760, 109.587], ["M9", 24.760, 114.920], ["M9", 24.760, 120.253], ["M9", 89.560, 109.587], ["M9", 89.560, 114.920], ["M9", 89.560, 120.253], ["M9", 100.360, 109.587], ["M9", 100.360, 114.920], ["M9", 100.360, 120.253], ["M9", 154.360, 109.587], ["M9", 154.360, 114.920], ["M9", 154.360, 120.253], ["M9", 165.160, 109.587], ["M9", 165.160, 114.920], ["M9", 165.160, 120.253], ["M9", 57.160, 144.587], ["M9", 57.160, 149.920], ["M9", 57.160, 155.253], ["M9", 121.960, 144.587], ["M9", 121.960, 149.920], ["M9", 121.960, 155.253], ["M9", 132.760, 144.587], ["M9", 132.760, 149.920], ["M9", 132.760, 155.253], ["M9", 197.560, 144.587], ["M9", 197.560, 149.920], ["M9", 197.560, 155.253]]
+sources.VDD = [["M9", 17.020, 4.587], ["M9", 17.020, 9.920], ["M9", 17.020, 15.253], ["M9", 27.820, 4.587], ["M9", 27.820, 9.920], ["M9", 27.820, 15.253], ["M9", 92.620, 4.587], ["M9", 92.620, 9.920], ["M9", 92.620, 15.253], ["M9", 157.420, 4.587], ["M9", 157.420, 9.920], ["M9", 157.420, 15.253], ["M9", 168.220, 4.587], ["M9", 168.220, 9.920], ["M9", 168.220, 15.253], ["M9", 49.420, 39.587], ["M9", 49.420, 44.920], ["M9", 49.420, 50.253], ["M9", 60.220, 39.587], ["M9", 60.220, 44.920], ["M9", 60.220, 50.253], ["M9", 125.020, 39.587], ["M9", 125.020, 44.920], ["M9", 125.020, 50.253], ["M9", 135.820, 39.587], ["M9", 135.820, 44.920], ["M9", 135.820, 50.253], ["M9", 189.820, 39.587], ["M9", 189.820, 44.920], ["M9", 189.820, 50.253], ["M9", 200.620, 39.587], ["M9", 200.620, 44.920], ["M9", 200.620, 50.253], ["M9", 17.020, 74.587], ["M9", 17.020, 79.920], ["M9", 17.020, 85.253], ["M9", 27.820, 74.587], ["M9", 27.820, 79.920], ["M9", 27.820, 85.253], ["M9", 92.620, 74.587], ["M9", 92.620, 79.920], ["M9", 92.620, 85.253], ["M9", 157.420, 74.587], ["M9", 157.420, 79.920], ["M9", 157.420, 85.253], ["M9", 168.220, 74.587], ["M9", 168.220, 79.920], ["M9", 168.220, 85.253], ["M9", 49.420, 109.587], ["M9", 49.420, 114.920], ["M9", 49.420, 120.253], ["M9", 60.220, 109.587], ["M9", 60.220, 114.920], ["M9", 60.220, 120.253], ["M9", 125.020, 109.587], ["M9", 125.020, 114.920], ["M9", 125.020, 120.253], ["M9", 135.820, 109.587], ["M9", 135.820, 114.920], ["M9", 135.820, 120.253], ["M9", 189.820, 109.587], ["M9", 189.820, 114.920], ["M9", 189.820, 120.253], ["M9", 200.620, 109.587], ["M9", 200.620, 114.920], ["M9", 200.620, 120.253], ["M9", 17.020, 144.587], ["M9", 17.020, 149.920], ["M9", 17.020, 155.253], ["M9", 27.820, 144.587], ["M9", 27.820, 149.920], ["M9", 27.820, 155.253], ["M9", 92.620, 144.587], ["M9", 92.620, 149.920], ["M9", 92.620, 155.253], ["M9", 157.420, 144.587], ["M9", 157.420, 149.920], ["M9", 157.420, 155.253], ["M9", 168.220, 144.587], ["M9", 168.220, 149.920], ["M9", 168.220, 155.253]]
+sources.VSS = [["M9", 56.620, 4.587], ["M9", 56.620, 9.920], ["M9", 56.620, 15.253], ["M9", 121.420, 4.587], ["M9", 121.420, 9.920], ["M9", 121.420, 15.253], ["M9", 132.220, 4.587], ["M9", 132.220, 9.920], ["M9", 132.220, 15.253], ["M9", 197.020, 4.587], ["M9", 197.020, 9.920], ["M9", 197.020, 15.253], ["M9", 24.220, 39.587], ["M9", 24.220, 44.920], ["M9", 24.220, 50.253], ["M9", 89.020, 39.587], ["M9", 89.020, 44.920], ["M9", 89.020, 50.253], ["M9", 99.820, 39.587], ["M9", 99.820, 44.920], ["M9", 99.820, 50.253], ["M9", 164.620, 39.587], ["M9", 164.620, 44.920], ["M9", 164.620, 50.253], ["M9", 56.620, 74.587], ["M9", 56.620, 79.920], ["M9", 56.620, 85.253], ["M9", 121.420, 74.587], ["M9", 121.420, 79.920], ["M9", 121.420, 85.253], ["M9", 132.220, 74.587], ["M9", 132.220, 79.920], ["M9", 132.220, 85.253], ["M9", 197.020, 74.587], ["M9", 197.020, 79.920], ["M9", 197.020, 85.253], ["M9", 24.220, 109.587], ["M9", 24.220, 114.920], ["M9", 24.220, 120.253], ["M9", 89.020, 109.587], ["M9", 89.020, 114.920], ["M9", 89.020, 120.253], ["M9", 99.820, 109.587], ["M9", 99.820, 114.920], ["M9", 99.820, 120.253], ["M9", 164.620, 109.587], ["M9", 164.620, 114.920], ["M9", 164.620, 120.253], ["M9", 56.620, 144.587], ["M9", 56.620, 149.920], ["M9", 56.620, 155.253], ["M9", 121.420, 144.587], ["M9", 121.420, 149.920], ["M9", 121.420, 155.253], ["M9", 132.220, 144.587], ["M9", 132.220, 149.920], ["M9", 132.220, 155.253], ["M9", 197.020, 144.587], ["M9", 197.020, 149.920], ["M9", 197.020, 155.253]]
