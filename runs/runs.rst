@@ -41,10 +41,13 @@ from a clean checkout of the final flow; ``--release`` on B),
 stopped in its timing ECO),
 `25 <25_eco2_b_mends.rst>`_ (``eco2``'s written patch carried over and
 signed off; B's timing ECO in three full passes, its slew 0.9 ps over at
-FF).
+FF),
+`26 <26_grown_cores.rst>`_ (cores grown inside the fixed dies to 46.00%
+and 54.05%; the base and B laid out again with three full ECO passes and
+the driver swap; the base's hold 12.7 ps short at one FIFO macro).
 Sign-off figures of the last recorded run of each configuration are in
-``signoff.csv``: the base and ``eco1`` from run 24, ``eco2`` and B from
-run 25 (B's from its failing run).
+``signoff.csv``: ``eco1`` from run 24, ``eco2`` from run 25, the base
+and B from run 26.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +286,12 @@ run 25 (B's from its failing run).
      - 0
      - 0
      - eco2 150 cells added; B 66,282 cells, 54.81% at floorplan
+   * - `26 <26_grown_cores.rst>`_
+     - 57dc128, a999518
+     - new folder: B OPEN (equiv only); base FAIL (hold at FF, port skew)
+     - base +21.3, B +11.7
+     - 0
+     - base -12.7, B +3.1 at FF
+     - 0
+     - 0
+     - base 46.00%, B 54.05% at floorplan; die 35,285 and 29,949 um2

@@ -2,35 +2,35 @@ name,figure,value
 hosho_ipp,bench_cycles,3110
 hosho_ipp,bench_header_interval_cycles,2
 hosho_ipp,bench_header_latency_cycles,29
-hosho_ipp,cell_area_um2,10937.7
-hosho_ipp,core_area_um2,33425.8
+hosho_ipp,cell_area_um2,10948.7
+hosho_ipp,core_area_um2,33827.5
 hosho_ipp,die_area_um2,35285
 hosho_ipp,excepted_endpoints,1564
 hosho_ipp,exceptions,16
-hosho_ipp,hold_slack_ns,0.005213
+hosho_ipp,hold_slack_ns,-0.012734
 hosho_ipp,max_delays_ns,1
 hosho_ipp,period_ns,1
-hosho_ipp,power_mw,58.7335
-hosho_ipp,setup_slack_ns,0.007853
+hosho_ipp,power_mw,58.7632
+hosho_ipp,setup_slack_ns,0.021342
 hosho_ipp,synth_cells,60559
 hosho_ipp,timed_endpoints,67534
-hosho_ipp,wire_length_um,661678
+hosho_ipp,wire_length_um,658129
 hosho_ipp_b,bench_cycles,3110
 hosho_ipp_b,bench_header_interval_cycles,2
 hosho_ipp_b,bench_header_latency_cycles,29
-hosho_ipp_b,cell_area_um2,11135.1
-hosho_ipp_b,core_area_um2,28452.7
+hosho_ipp_b,cell_area_um2,11118.1
+hosho_ipp_b,core_area_um2,28854.4
 hosho_ipp_b,die_area_um2,29949.4
 hosho_ipp_b,excepted_endpoints,1564
 hosho_ipp_b,exceptions,16
-hosho_ipp_b,hold_slack_ns,5.2e-05
+hosho_ipp_b,hold_slack_ns,0.003094
 hosho_ipp_b,max_delays_ns,1
 hosho_ipp_b,period_ns,1
-hosho_ipp_b,power_mw,57.7301
-hosho_ipp_b,setup_slack_ns,0.009284
+hosho_ipp_b,power_mw,57.8138
+hosho_ipp_b,setup_slack_ns,0.011689
 hosho_ipp_b,synth_cells,60874
 hosho_ipp_b,timed_endpoints,67894
-hosho_ipp_b,wire_length_um,639479
+hosho_ipp_b,wire_length_um,639289
 hosho_ipp_eco1,bench_cycles,3110
 hosho_ipp_eco1,bench_header_interval_cycles,2
 hosho_ipp_eco1,bench_header_latency_cycles,29

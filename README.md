@@ -12,147 +12,137 @@ for metal-only changes.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final routed database of the base revision
-(`6_final.odb`, run 24, commit d21782f): capture and the two header FIFO
-columns on the west, the three lane macros flush with the north edge,
-results leaving on the east, test pins on the south.
-`doc/images/congestion.png` is the global-route congestion map of the same
-run. Both are written by the flow (`save_image` in `finish.tcl` and
-`route.tcl`) and scaled to 640 pixels with ImageMagick's `convert`.
-`doc/images/eco2_cells.png` shows the final `eco2` database of run 25
-with its 150 new instances highlighted (`make eco2-picture`, scaled to
-800 pixels).
+The picture is the final routed database of the base (`6_final.odb`,
+run 26, flow of commit a999518): capture and the two header FIFO columns
+on the west, the three lane macros flush with the north edge, results
+leaving on the east, test pins on the south. That database misses hold
+and port skew (see Status). `doc/images/congestion.png` is the global-route congestion
+map of the same run. Both are written by the flow (`save_image` in
+`finish.tcl` and `route.tcl`) and scaled to 640 pixels with ImageMagick's
+`convert`. `doc/images/eco2_cells.png` shows the final `eco2` database of
+run 25, on the floorplan before run 26, with its 150 new instances
+highlighted (`make eco2-picture`, scaled to 800 pixels).
 
 ![Stepping B, routed](doc/images/b_routed.png)
 
-Stepping B's final routed database of run 25 (commit f60244d, on the
-mended sources): the base's three lane columns in a die of 203.904 x
-146.88 um, with capture and dispatch narrowed.
-`doc/images/b_congestion.png` is its global-route congestion map (run
-24's global route, which run 25 took over), and
-`doc/images/b_congestion_a.png` and `b_congestion_b.png` those of the two
-floorplan candidates (run 18, before the mends).
+Stepping B's final routed database of run 26 (flow of commit a999518):
+the base's three lane columns in a die of 203.904 x 146.88 um, with
+capture and dispatch narrowed. `doc/images/b_congestion.png` is its
+global-route congestion map, and `doc/images/b_congestion_a.png` and
+`b_congestion_b.png` those of the two floorplan candidates (run 18,
+before the mends).
 
 ## Status
 
 There are four configurations: the base, `eco1` (overrun stop, on the
 base), `eco2` (PCP trust, on `eco1`) and stepping B (`hosho_ipp_b`, both
 changes in the RTL, implemented afresh in a smaller tile with spare cells).
+The capture and dispatch mends (commits ad55740 and 362dd05) are in the
+base sources, so they reach `eco1`, `eco2` and B through the patched
+copies.
 
-The capture and dispatch mends of run 24 (commits ad55740 and 362dd05) are
-in the base sources, so they reach `eco1`, `eco2` and B through the
-patched copies. Run 24 (`make signoff THREADS=8 SIGNOFF_ARGS=--record` on
-a clean checkout of d21782f, finished by hand in its folder) laid out the
-base and `eco1` again; run 25 rebuilt `eco2` and finished B in the same
-folder (`runs/24_mends_four.rst`, `runs/25_eco2_b_mends.rst`).
+Run 26 (`runs/26_grown_cores.rst`) sized both cores for the mended
+netlists inside the dies fixed at RTL freeze, so that the starting
+utilization is met again: 46.00% in the base (core 217.512 x 155.52 um)
+and 54.05% in B (core 200.88 x 143.64 um, planned 54.04%). It laid the
+base and B out again in one folder at `THREADS=8`, with the timing ECO
+of a999518 (three passes, each repair followed by a route of the whole
+block, then the driver swap).
 
-* The base is **signed off** on the mended sources (run 24): `SIGNOFF
-  PASS hosho_ipp: 28 passed` (not applicable: lock, frozen, antenna,
-  levels, faults, and record, which `--record` wrote). Its own checks
-  passed: `XCHECK PASS` for both reset orders, `MACRO EDGES PASS`, `SCAN
-  PASS` on the final database, and the floorplan check with 0 failed items
-  and one listed miss (below). A second clean checkout rebuilt its DEF and
-  netlist byte for byte in run 25.
-* `eco1` was laid out again on the new base by its ECO stage (16 cells
-  added, 4 removed, 0 moved, the patch proved; run 24). Its own checks
+* Stepping B is **not signed off**, and only its `tool:` row stands
+  open. Its sign-off run of run 26 gave `SIGNOFF OPEN hosho_ipp_b (not
+  signed off): 27 passed; open: equiv; not applicable: lock, frozen,
+  antenna, levels, faults, record`: setup +11.7 ps at SS, hold +3.1 ps at
+  FF, no slew or capacitance violation, drop
+  1.57%, 57.8 mW, 100% of lines and branches covered. Its own checks
   passed on its patched sources and final database (`XCHECK PASS`,
-  `MACRO EDGES PASS`, `SCAN PASS`, frozen check 0 failed). It is **signed
-  off**: `SIGNOFF PASS hosho_ipp_eco1: 29 passed; not applicable: lock,
-  antenna, levels, faults, record`.
-* `eco2` was laid out again on the new `eco1` (run 25, commit 16b1103).
-  Its written patch (`eco/eco2_cells.txt`) now names the frozen pins of
-  the new netlist, carried over by `flow/scripts/eco_rename.py` and chosen
-  by slack where several nets carry the same value, with its hold buffers
-  moved to lane 0: 102 gates and 48 flops, 150 instances, proved. Its own
-  checks passed on its patched sources and final database (`XCHECK PASS`,
-  `MACRO EDGES PASS`, `SCAN PASS`, frozen check 0 failed). It is **signed
-  off**: `SIGNOFF PASS hosho_ipp_eco2: 29 passed; not applicable: lock,
-  antenna, levels, faults, record`.
-* Stepping B is **not signed off**. Run 25 finished its timing ECO on the
-  mended sources and ran its own checks and sign-off on the result
-  (commit f60244d). Its own checks passed (`MACRO EDGES PASS`, `SCAN PASS`,
-  floorplan check 0 failed with the listed utilization miss, `XCHECK
-  PASS` on the same sources). The sign-off run gave `SIGNOFF FAIL hosho_ipp_b (not signed off): 26 passed; failed: electrical; open: equiv; not applicable: lock, frozen, antenna, levels, faults, record`:
-  four D pins of descriptor-queue registers reach 320.9 ps of slew at FF
-  against the limit of 320 ps, and `equiv` stays open on its `tool:` row
-  (38 spare flops undecided). Setup and hold pass at every corner. The
-  timing ECO now routes every net again in three passes; the last pass
-  has no electrical check after its own route, and each full route moves
-  slews by a few picoseconds (after two passes, one net of lane 1 was
-  14 ps over; see `runs/25_eco2_b_mends.rst`).
-* Starting utilization is a listed miss of the floorplan check: the mends
-  add 1,125 synthesized cells to outlines that stay as they are, since the
-  base's die is within 15 um2 of its 35,300 um2 limit and B's within 51 um2
-  of its 30,000 um2 goal. The base starts at 46.56% against 46%, B at
-  54.81% against its planned 54.04%.
-* `make handoff` wrote and checked the views of the base, `eco1` and
-  `eco2` on these databases (run 25): every mode SDC read back alone in
-  `sta` at SS and FF (12 checks passed).
-* No `make signoff` has run to the end on the mended sources: run 25's
-  clean checkout was stopped by a stray command after its base reached
-  GDS (`runs/25_eco2_b_mends.rst`). Release 1.2 (below) holds the
-  configurations before the mends; no release has been made since.
-* Open: B's slew at FF (4 pins, 0.9 ps over) and its `equiv` (`tool:`
-  row), `make b-handoff` on B's new database, one `make signoff` to the
-  end on the mended sources, a release, and the starting utilization of
-  the base and B (listed misses).
+  `MACRO EDGES PASS`, `SCAN PASS` on 16 chains of 1,003 to 1,027 flops,
+  floorplan check 0 failed). `equiv` leaves 38 of its 84 spare scan flops
+  undecided, since the synthesized netlist cannot hold them
+  (`signoff/pending`).
+* The base is **not signed off**. Its floorplan check passes with 0
+  failed items (46.00%). After the three ECO passes the flow's own timing
+  reads setup +21.3 ps at SS and hold -12.7 ps at FF at one pin, the read
+  enable of header FIFO macro `g_slice[1]`: the enable comes from dispatch
+  through one buffer that feeds all four macros of the column, and the
+  macro's clock arrives 119 ps after the launching register's, so delay
+  on that buffer that mends hold breaks setup at the other macros. Each
+  full route of the ECO moved this pin's hold by 10 to 18 ps (-10.5, -5.2
+  and -12.7 ps after the three routes). Its sign-off run gave `SIGNOFF
+  FAIL hosho_ipp (not signed off): 26 passed; failed: slack, clocks`:
+  that hold miss in both modes,
+  and the `clk_core` port skew, 63.8 ps against 50 ps at SS (7 of 58 port
+  registers over, the worst a `read_gray` register of the descriptor
+  queue). Both stand in `signoff/pending`. Its own checks passed
+  (`XCHECK PASS`, `MACRO EDGES PASS`, `SCAN PASS` on the final database).
+* `eco1` and `eco2` have **not been laid out** on the new base, and
+  `make eco1` and `make eco2` were not run at this commit. Three pins of
+  `eco2`'s written patch (`eco/eco2_cells.txt`) name repair buffers that
+  run 25's base layout placed (`u_config/place6701`, `place5476`,
+  `place5264`); on a new base layout they must be carried over with
+  `flow/scripts/eco_rename.py --candidates` and chosen again by slack.
+  The sign-offs of runs 24 and 25 (base, `eco1` and `eco2` **SIGNOFF
+  PASS** at commits d21782f and 16b1103, on the floorplan before run 26,
+  at 46.56% starting utilization) are superseded.
+* Open: the base's hold at that macro pin and its `clk_core` port skew,
+  `eco1` and `eco2` on the new base, B's `equiv` (`tool:` row), `make
+  handoff` and `make b-handoff` on the new databases, one `make signoff`
+  to the end, and a release.
 
-| Target | Goal | Base (run 24, d21782f) | eco1 (run 24) | eco2 (run 25, 16b1103) | B (run 25, f60244d) |
-|---|---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +7.9 ps | setup +7.9 ps | setup +4.7 ps | setup +9.3 ps |
-| MAC clock | 781.25 MHz | met | met | met | met |
-| hold | 0 at SS, TT and FF, both modes | +5.2 ps at FF | +5.2 ps at FF | +3.7 ps at FF | +0.05 ps at FF |
-| scan shift | 100 MHz | setup +150.4 ps | setup +150.4 ps | setup +149.6 ps | setup +129.6 ps |
-| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 | 2.00 |
-| header latency | at most 32 cycles | 29 | 29 | 29 | 29 |
-| utilization at floorplan | 46% (B: its derivation, 54.04%) | **46.56%, miss** | same outline | same outline | **54.81%, miss** |
-| aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.401, 35,285 um2 | same | same | 1.400, 29,949.4 um2 |
-| SLVT share | at most 28% | 20.2% of 64,535 cells | not measured | not measured | 19.5% of 66,282 cells |
-| size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 16 cells added to the base | 150 cells added to `eco1` | 60,874 synthesized cells, 630 spare cells, 11 macros |
-| ECO size | at most 150 added, 400 moved | | 16 added, 4 removed, 0 moved | 150 added, 0 removed, 0 moved | in the RTL |
-| M7 holds | every third track | 1,150 of 3,449 tracks | same | same | 1,062 of 3,186 tracks |
-| static IR drop | 2.5% per rail | 1.78% (worst rail) | 1.77% (worst rail) | 1.77% (worst rail) | 1.91% (worst rail) |
-| workload power (TT) | | 58.7 mW | 57.8 mW | 57.9 mW | 57.7 mW |
-| DRC, LVS, routing | clean | clean | clean | clean | clean |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | 100% lines and branches | 100% lines and branches |
-| sign-off verdict | `SIGNOFF PASS` | PASS | PASS | PASS | **FAIL** (electrical), `equiv` open |
+| Target | Goal | Base (run 26, a999518) | B (run 26, a999518) |
+|---|---|---|---|
+| core clock | 1.0 GHz at SS, 5% OCV | setup +21.3 ps | setup +11.7 ps |
+| MAC clock | 781.25 MHz | met | met |
+| hold | 0 at SS, TT and FF, both modes | **-12.7 ps at FF, miss** | +3.1 ps at FF |
+| port skew | at most 50 ps at port registers | **63.8 ps on `clk_core`, miss** | 48.7 ps |
+| scan shift | 100 MHz | setup +188.9 ps | setup +127.7 ps |
+| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 |
+| header latency | at most 32 cycles | 29 | 29 |
+| utilization at floorplan | 46% (B: its derivation, 54.04%) | 46.00% | 54.05% |
+| aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.399, 35,285 um2 | 1.398, 29,949.4 um2 |
+| SLVT share | at most 28% | 20.2% of 64,629 cells | 19.5% of 66,054 cells |
+| size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 60,874 synthesized cells, 630 spare cells, 11 macros |
+| M7 holds | every third track | 1,150 of 3,449 tracks | 1,062 of 3,186 tracks |
+| static IR drop | 2.5% per rail | 1.69% (worst rail) | 1.57% (worst rail) |
+| workload power (TT) | | 58.8 mW | 57.8 mW |
+| DRC, LVS, routing | clean | clean | clean |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches |
+| sign-off verdict | `SIGNOFF PASS` | **FAIL** (hold at FF, `clk_core` port skew) | **OPEN**, `equiv` on its `tool:` row |
 
-The figures are those of the sign-off runs in the folder of run 24's
-clean checkout: the base and `eco1` of run 24, `eco2` and B of run 25.
+The figures are those of the sign-off runs of run 26, in one folder at the
+flow of commit a999518.
 Header interval and latency are the bench's on each configuration's own
-sources. B's floorplan figure is that of its first floorplan. The figures
-of release 1.2, before the mends, are in `runs/23_clean_final.rst`.
-`signoff/pending` holds one row, a `tool:` row for B: sign-off's `equiv`
-left 35 of B's 84 spare scan flops undecided in runs 19 to 23, and 38 on
-the layout of run 25, since the synthesized netlist cannot hold them.
-Each has D tied low and its output on scan inputs only; the spare item
-of B's floorplan check proves that and the scan shift simulation passes
-through them.
+sources. `eco1` and `eco2` have no figures on the new floorplan; those of
+runs 24 and 25, on the floorplan before, are in `runs/24_mends_four.rst`
+and `runs/25_eco2_b_mends.rst`, and those of release 1.2, before the
+mends, in `runs/23_clean_final.rst`. `signoff/pending` holds three rows: a `tool:` row for B's
+spare flops in `equiv` (38 of 84 undecided in runs 25 and 26; each has D
+tied low and its output on scan inputs only, which the spare item of B's
+floorplan check proves, and the scan shift simulation passes through
+them), and the base's two misses of run 26, hold at FF on one FIFO
+macro's read enable and the `clk_core` port skew.
+
 
 ### Stepping B against the base
 
-Figures of the final databases on the mended sources: the base from run
-24 (commit d21782f), B from run 25 (commit f60244d, not signed off).
-Setup and hold are sign-off's, drop and power sign-off's at the
-workload, wire length sign-off's; utilization after routing is the
-final report's; hold buffers are the cells that the flow's hold repair
-named `hold*`.
+Figures of the final databases of run 26, from their sign-off runs (drop
+and power at the workload); utilization after routing is the final
+report's.
 
 | Figure | Base | B |
 |---|---|---|
 | die area | 220.752 x 159.84 um = 35,285 um2 | 203.904 x 146.88 um = 29,949.4 um2 |
-| core area | 216.432 x 154.44 um = 33,425.8 um2 | 199.584 x 142.56 um = 28,452.7 um2 |
-| utilization at floorplan | 46.56% (listed miss) | 54.81% (listed miss) |
-| utilization after routing (fill excluded) | 53% | 63% |
-| setup at SS, clk_core | +7.9 ps | +9.3 ps |
-| hold at FF | +5.2 ps | +0.05 ps |
-| static drop VDD / VSS | 1.55% / 1.78% | 1.60% / 1.91% |
-| workload power (TT) | 58.7 mW | 57.7 mW |
-| SLVT share | 20.2% of 64,535 cells | 19.5% of 66,282 cells |
-| cells (final, without taps and fill) | 64,535 | 66,282 (630 of them spare) |
+| core area | 217.512 x 155.52 um = 33,827.5 um2 | 200.88 x 143.64 um = 28,854.4 um2 |
+| utilization at floorplan | 46.00% | 54.05% |
+| utilization after routing (fill excluded) | 52% | 62% |
+| setup at SS, clk_core | +21.3 ps | +11.7 ps |
+| hold at FF | -12.7 ps | +3.1 ps |
+| static drop VDD / VSS | 1.69% / 1.68% | 1.57% / 1.54% |
+| workload power (TT) | 58.8 mW | 57.8 mW |
+| SLVT share | 20.2% of 64,629 cells | 19.5% of 66,054 cells |
+| cells (final, without taps and fill) | 64,629 | 66,054 (630 of them spare) |
 | spare cells | none | 630 (504 gates, 84 flops, 42 tie cells in 42 clusters) |
-| wire length | 661,678 um | 639,479 um |
-| hold buffers | 1,545 | 1,682 |
+| wire length | 658,129 um | 639,289 um |
 
 ## Release
 
@@ -218,9 +208,11 @@ itself, on commit 5b5a666 in 18 minutes 31 seconds beside the clean
 run of run 20 and two sign-off runs, and on commit df10adb in 17 minutes
 6 seconds beside run 22's ECO stage and the base's sign-off, and on
 commit 2ff0475 in 24 minutes 52 seconds beside run 24's sign-off runs, and
-on commit e89ff6c (whose CI targets, checks and flow up to B's timing ECO
-are those of the final commit) in 25 minutes 14 seconds beside run 25's
-B timing ECO and sign-off run. Other targets:
+on commit e89ff6c in 25 minutes 14 seconds beside run 25's B timing ECO
+and sign-off run. The floorplan stages and the floorplan check have
+changed since (run 26); CI was not run on a fresh clone of them, but the
+same floorplan, placement and check passed in run 26's folder and
+`signoff run --early` passed on the base's stitched database there. Other targets:
 
 | Target | Does |
 |---|---|
@@ -283,6 +275,12 @@ stopped by a stray command, so no `make signoff` has run to the end on
 the mended sources. `make handoff` over the base, `eco1` and `eco2` took
 17 minutes in run 25's folder and passed its 12 mode SDC checks.
 
+Run 26 ran the base and B side by side at `THREADS=8` from their
+synthesized netlists: floorplan to detailed route took 1 hour 20 minutes
+for each, and the timing ECO's three passes of whole-block routes took
+1 hour 34 minutes in the base, 20 to 40 minutes a pass beside other
+runs. A sign-off run took about 55 minutes at `-j 4`.
+
 The own checks cover what the command does not measure. On the final base
 database of run 10 they gave `SCAN PASS` (16 chains, 966 to 1,022 flops),
 `XCHECK PASS` for both reset orders, `MACRO EDGES PASS` (one write and one
@@ -299,8 +297,8 @@ These were found by tests, by probes or by reasoning, and stay open:
 
 * Stepping B's spare flops cannot be proved by sign-off's `equiv` (35 of
   84 undecided, run 19, and the same 35 again when retried on the same
-  database in run 21, also with `patience = 4`; 38 of 84 on the new
-  layout of run 25, all of them spare flops); the `tool:` row in
+  database in run 21, also with `patience = 4`; 38 of 84 on the
+  layouts of runs 25 and 26, all of them spare flops); the `tool:` row in
   `signoff/pending` stands, with the floorplan check's spare item in its
   place.
 * A revision's patched copy of the sources (`build/hosho_ipp_<rev>/src`)
@@ -312,21 +310,24 @@ These were found by tests, by probes or by reasoning, and stay open:
   database rules also follow file dates, not content stamps, so an
   unchanged base database with a new date makes them run again. Run 25
   refreshed its copies by hand (`runs/25_eco2_b_mends.rst`).
-* B's timing ECO routes the whole block again in each of its three passes
-  (f60244d), because an incremental route stopped with DRT-1231 on an
-  untouched register pin (runs 19 and 25) or, where it ran, sent changed
-  nets round the crowded descriptor queue (run 25). Each full route moves
-  slew and hold by a few picoseconds, and the last pass's own route is
-  judged by nobody but sign-off: on run 25's layout four pins were 0.9 ps
-  over the slew limit at FF, and hold was met by 0.05 ps at FF. A
-  repair with margin before the last route, or an electrical repair that
-  keeps the routes, was not tried. The sign-off command's notes on
-  closing (`signoff help closing`, "asap7, at 20,000 cells and more")
-  describe the same stop on untouched nets of a routed block and a cure
-  (every wire destroyed, the guides kept); the cause inside the router
-  was not found. Flat timing at a top can read hold inside a block a few
-  picoseconds worse than the block alone (`doc/integration.rst`, "Hold
-  margin").
+* The timing ECO of the base and B routes the whole block again after
+  each repair, in three passes, because an incremental route of the
+  changed nets stopped with DRT-1231 on an untouched register pin (B in
+  runs 19 and 25, the base in run 26, there also with `pin_access` run
+  first) or sent changed nets round the crowded descriptor queue (B, run
+  25). Each full route moves setup and hold by several picoseconds, so
+  the last pass's result is a draw around the repair margins of 5 ps, and
+  only the driver swap after it looks at slew and capacitance again. The
+  sign-off command's notes on closing (`signoff help closing`, "asap7, at
+  20,000 cells and more") describe the same stop and two cures (the nets
+  of the stopped pins destroyed too and the route run again, or every
+  wire destroyed with the guides kept). The second was tried once, in a
+  scratch folder on the base's third-pass database (run 26): hold moved
+  by 0.9 ps in its route, but one lane 2 net came out 6.5 ps over the
+  slew limit with a driver that has no faster twin. The stage does not
+  use it yet. The cause inside the router was not found. Flat timing at a top can read hold
+  inside a block a few picoseconds worse than the block alone
+  (`doc/integration.rst`, "Hold margin").
 * Run 21 rebuilt `eco2` with three new registers on other clock leaves
   than release 1.1's, because the ECO stage broke ties between leaves in
   an order of memory addresses (`runs/21_clean_four.rst`). The stage now
@@ -350,8 +351,8 @@ These were found by tests, by probes or by reasoning, and stay open:
   the ECO revisions' sign-off; at `THREADS=8` on this machine that order
   did not fit in the time that run 24 had.
 * B's floorplan script repeats about 100 lines of the base's
-  (`flow/b/floorplan.tcl`), since the base's stage script is kept as it
-  is so that the base rebuilds byte for byte. The cell-area loop of the
+  (`flow/b/floorplan.tcl`), so that nothing of B's reaches the base's
+  stage script. The cell-area loop of the
   floorplan and placement stages appears again in
   `flow/b/candidate_report.tcl`, and the drop analysis of `finish.tcl` in
   `flow/b/drop_estimate.tcl`.
@@ -392,10 +393,11 @@ These were found by tests, by probes or by reasoning, and stay open:
   edge at which a freed queue place reaches capture, found by a search in
   the same run (edge 2). If that aim were off, the part would stop telling
   a full batch of 16,383 apart without failing.
-* A dispatched frame's header now stays in the FIFO until a lane context
-  can take it, so under a long stall `FIFO_FULL` can come a few frames
-  earlier than before the dispatch mend. The specification allows it, and
-  the held-block checks in `test=overflow` still find 162 frames kept.
+* A dispatched frame's header stays in the FIFO until a lane context
+  takes it. Under a long stall with long walks, such headers hold FIFO
+  places, so `FIFO_FULL` can come before 64 frames with headers wait in
+  the queue. The specification allows it, and the held-block checks in
+  `test=overflow` find 162 frames kept.
 * With the lost count held at 2^32 - 1 and one more frame lost at the edge
   before a lost-frames write, that frame is counted once more, so one
   `LOST` result too many comes out. It needs more than 2^32 - 1 lost
@@ -430,7 +432,12 @@ These were found by tests, by probes or by reasoning, and stay open:
   The patch holds 150 instances, the limit, so a further hold buffer has
   to replace one of them; lane 2's `tag_c_n[2]` and lane 0's `tag_c_n[1]`
   had 7.3 and 8.8 ps of hold in that first layout, without buffers.
-* `eco/eco2_cells.txt` names cells and pins of the frozen `eco1` netlist.
+* The core's M9 straps are placed from the core's edge and the bumps from
+  the die's, so growing the core moved the straps against the bumps and
+  six VSS feed points of each design fell off their straps (run 26).
+* `eco/eco2_cells.txt` names cells and pins of the frozen `eco1` netlist,
+  and three of its pins name repair buffers of run 25's base, which the
+  layout of run 26 does not have.
   A change to the base netlist breaks it: the parser stops on a pin that
   is gone, and the patch check on a changed function. The mends renamed
   the cells of every module in synthesis, although most of their RTL is
