@@ -209,10 +209,8 @@ run of run 20 and two sign-off runs, and on commit df10adb in 17 minutes
 6 seconds beside run 22's ECO stage and the base's sign-off, and on
 commit 2ff0475 in 24 minutes 52 seconds beside run 24's sign-off runs, and
 on commit e89ff6c in 25 minutes 14 seconds beside run 25's B timing ECO
-and sign-off run. The floorplan stages and the floorplan check have
-changed since (run 26); CI was not run on a fresh clone of them, but the
-same floorplan, placement and check passed in run 26's folder and
-`signoff run --early` passed on the base's stitched database there. Other targets:
+and sign-off run, and on commit bee8a10 (run 26's floorplan stages and
+check) in 11 minutes 26 seconds with the machine nearly to itself. Other targets:
 
 | Target | Does |
 |---|---|
