@@ -54,12 +54,15 @@ $(BUILD)/5_route.odb: $(BUILD)/route.sha256
 # TIMING ECO
 # The last timing misses are repaired on the routed database with extracted
 # parasitics, in three passes, each from the last one's extraction (5_2_eco_1
-# to 5_2_eco_3). A pass with no miss passes the database through unchanged,
-# and one that repairs routes every net again, since each incremental route
-# of the changed nets stopped with DRT-1231. Each full route moves the
-# slew of a few fan-out nets, which only the next extraction shows, so a
-# driver still over the slew or capacitance limit then takes its SLVT twin,
-# which keeps every wire (eco_swap.tcl).
+# to 5_2_eco_3). A pass with no miss passes the database through unchanged.
+# One that repairs also hangs a register at a port that the tree clocks too
+# late on a buffer of its own, mends nets near the slew and capacitance
+# limits, and routes every net again on the guides of the incremental
+# global route, since each incremental route of the changed nets stopped
+# with DRT-1231. A full route can move the slew of a few fan-out nets,
+# which only the next extraction shows, so a driver still over the slew or
+# capacitance limit then takes its SLVT twin, which keeps every wire
+# (eco_swap.tcl).
 STAMP_FILES_5_2_eco = $(PNR_SCRIPTS)/eco_extract.tcl $(PNR_SCRIPTS)/eco_timing.tcl $(PNR_SCRIPTS)/eco_swap.tcl \
 	$(PNR_COMMON) constraints/flow.sdc $(BUILD)/5_route.odb
 STAMP_TEXT_5_2_eco = $(DONT_USE) $(OPENROAD_VERSION)
