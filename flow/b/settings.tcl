@@ -1,7 +1,8 @@
 # STEPPING B
 # Read over the base's settings by every stage of B (PNR_SETTINGS in
-# flow/b.mk) and by B's floorplan check. Nothing of B's reaches the base's
-# own settings and stage scripts.
+# flow/b.mk) and by B's floorplan check. The base's own settings and stage
+# scripts are left as they are, so the base and its ECO revisions rebuild
+# byte for byte.
 
 # OUTLINE
 # From B's first synthesis on whole sites and rows (doc/plan.rst, "Stepping
