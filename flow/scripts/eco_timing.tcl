@@ -60,6 +60,41 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $split_leaves] clock leaves to split"
 
+proc split_leaf {net index} {
+  set block [ord::get_db_block]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm $x $y]
+    }
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 2]
+    incr sum_y [lindex $load 3]
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] clock_leaf_split_$index]
+  # A net must not share its buffer's name, or the written netlist holds a
+  # wire and a cell of one name, which Yosys refuses.
+  set new_net [odb::dbNet_create $block clock_leaf_net_$index]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $new_net
+  foreach load $far {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: [$net getName] split, [llength $far] of [llength $loads] registers moved to [$buffer getName]"
+}
+
 # PORT REGISTERS
 # Sign-off holds the clock arrival at each register at a port within 5% of
 # the period of the mean over those registers (port skew). A register at a
