@@ -615,35 +615,30 @@ foreach name [lsort -unique $touched] {
 global_route -end_incremental -congestion_report_file $build/5_2_eco_congestion.rpt
 
 # A routed block can stop the router with DRT-1231 on an untouched pin
-# that lost its access next to a new cell. That pin's net loses its wires
-# too, and the router runs again.
-set log_file $::env(ECO_LOG)
-for {set attempt 1} {1} {incr attempt} {
-  file delete -force $build/5_2_eco_drc.rpt
-  if {![catch {detailed_route -output_drc $build/5_2_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
-    break
-  }
-  set file [open $log_file]
-  set pins [lsort -unique [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]]
-  close $file
-  if {$attempt == 3 || ![string match *DRT-1231* $message]} {
+# that lost its access next to a new cell. Destroying that pin's net and
+# routing again served on the base of run 24; on the grown core of run 27
+# the second try stopped on a third pin. After the first stop every signal
+# net is routed again on the guides of the incremental global route, as
+# the timing ECO does.
+file delete -force $build/5_2_eco_drc.rpt
+if {[catch {detailed_route -output_drc $build/5_2_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
     error "detailed route failed: $message"
   }
-  foreach {match pin} $pins {
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
       continue
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-      puts "eco: [$net getName] loses its wires after DRT-1231 on $pin"
-    }
+    incr rerouted
   }
+  puts "eco: DRT-1231 in the route of the changed nets, so every signal net is routed again on the kept guides ($rerouted nets)"
+  file delete -force $build/5_2_eco_drc.rpt
+  detailed_route -output_drc $build/5_2_eco_drc.rpt -droute_end_iter 40 -verbose 1
 }
 check_antennas -report_file $build/5_2_eco_antennas.rpt
 
