@@ -412,6 +412,19 @@ At the slow corner the register clock pins of ``clk_core`` see 365 to
 alike (run 05). On the final layout, sign-off reads 67 ps of skew and a worst
 register clock slew of 50.6 ps at TT, against its limit of 60 ps (run 09).
 
+Sign-off holds the registers at ports (those that a port's cone meets
+first, the scan chain ends included: 58 of ``clk_core`` and 286 of
+``clk_mac``) within 5% of the period of the mean arrival of all the
+clock's registers, at which the constraints' reference pins stand. On the
+grown core of run 26 the south-west leaves of ``clk_core`` hang 70 um from
+their branch, and seven chain ends in the descriptor queue's read
+registers arrived 58.6 ps after the mean at the routed database and 63.8
+ps at sign-off. The timing ECO therefore hangs a port register more than
+4% of the period late on a buffer of its own, fed from the net up its
+branch whose arrival, plus the tree's fitted delay for the distance,
+comes nearest the mean (``flow/scripts/eco_timing.tcl``); the seven share
+one buffer on ``clknet_2_0_0_clk_core_regs`` (run 27).
+
 Floorplan
 ---------
 
@@ -660,13 +673,16 @@ Spare cells
 
 Timing ECO
    B runs the base's timing ECO stage: three passes of repair on extracted
-   parasitics, each repair followed by a route of the whole block, and
-   then the driver swap (``flow/route.mk``). The whole-block route was B's
-   own setting first, because B's incremental route stopped with DRT-1231
-   on an unchanged register pin (run 19) and an incremental route of its
-   changed nets detoured some of them around the descriptor queue and lost
-   140 ps of setup (run 25). The base's incremental route stopped the same
-   way in run 26.
+   parasitics, each repair followed by a route of every net on the guides
+   of the incremental global route, and then the driver swap
+   (``flow/route.mk``). Routing every net was B's own setting first,
+   because B's incremental route stopped with DRT-1231 on an unchanged
+   register pin (run 19) and an incremental route of its changed nets
+   detoured some of them around the descriptor queue and lost 140 ps of
+   setup (run 25). The base's incremental route stopped the same way in
+   run 26. Until run 26 each pass also routed the whole block globally
+   again, which moved hold by 10 to 18 ps at one macro pin in every pass;
+   the guides are kept since run 27.
 
 Sign-off
    The base's own checks (scan shift simulation, four-state check, macro

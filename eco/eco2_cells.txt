@@ -161,35 +161,35 @@ drive u_classifier/_1964_@Y net:eco2_n77
 
 # CONFIGURATION
 # Trust bits, written with the port defaults
-cell u_config/eco2_c78 AO32x1_ASAP7_75t_L A1=frozen:u_config/place5476@Y A2=frozen:u_config/_07607_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07328_@Y B2=reg:u_config/trust_n[0] Y=net:eco2_n78
+cell u_config/eco2_c78 AO32x1_ASAP7_75t_L A1=frozen:u_config/place5448@Y A2=frozen:u_config/_07607_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07328_@Y B2=reg:u_config/trust_n[0] Y=net:eco2_n78
 cell u_config/eco2_c79 NAND2x1_ASAP7_75t_L A=net:eco2_n78 B=frozen:u_config/_05448_@Y Y=net:eco2_n79
 endpoint u_config/trust_n[0] net:eco2_n79
-cell u_config/eco2_c80 AO32x1_ASAP7_75t_L A1=frozen:u_config/place5476@Y A2=frozen:u_config/_10429_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07453_@Y B2=reg:u_config/trust_n[1] Y=net:eco2_n80
+cell u_config/eco2_c80 AO32x1_ASAP7_75t_L A1=frozen:u_config/place5448@Y A2=frozen:u_config/_10429_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07453_@Y B2=reg:u_config/trust_n[1] Y=net:eco2_n80
 cell u_config/eco2_c81 NAND2x1_ASAP7_75t_L A=net:eco2_n80 B=frozen:u_config/_05448_@Y Y=net:eco2_n81
 endpoint u_config/trust_n[1] net:eco2_n81
-cell u_config/eco2_c82 AO32x1_ASAP7_75t_L A1=frozen:u_config/place5476@Y A2=frozen:u_config/_10432_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07575_@Y B2=reg:u_config/trust_n[2] Y=net:eco2_n82
+cell u_config/eco2_c82 AO32x1_ASAP7_75t_L A1=frozen:u_config/place5448@Y A2=frozen:u_config/_10432_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07575_@Y B2=reg:u_config/trust_n[2] Y=net:eco2_n82
 cell u_config/eco2_c83 NAND2x1_ASAP7_75t_L A=net:eco2_n82 B=frozen:u_config/_05448_@Y Y=net:eco2_n83
 endpoint u_config/trust_n[2] net:eco2_n83
-cell u_config/eco2_c84 AO32x1_ASAP7_75t_L A1=frozen:u_config/place5476@Y A2=frozen:u_config/_07595_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07597_@Y B2=reg:u_config/trust_n[3] Y=net:eco2_n84
+cell u_config/eco2_c84 AO32x1_ASAP7_75t_L A1=frozen:u_config/place5448@Y A2=frozen:u_config/_07595_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07597_@Y B2=reg:u_config/trust_n[3] Y=net:eco2_n84
 cell u_config/eco2_c85 NAND2x1_ASAP7_75t_L A=net:eco2_n84 B=frozen:u_config/_05448_@Y Y=net:eco2_n85
 endpoint u_config/trust_n[3] net:eco2_n85
-cell u_config/eco2_c86 AO32x1_ASAP7_75t_L A1=frozen:u_config/place6701@Y A2=frozen:u_config/_07607_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07608_@Y B2=reg:u_config/trust_n[4] Y=net:eco2_n86
+cell u_config/eco2_c86 AO32x1_ASAP7_75t_L A1=frozen:u_config/place6688@Y A2=frozen:u_config/_07607_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07608_@Y B2=reg:u_config/trust_n[4] Y=net:eco2_n86
 cell u_config/eco2_c87 NAND2x1_ASAP7_75t_L A=net:eco2_n86 B=frozen:u_config/_05448_@Y Y=net:eco2_n87
 endpoint u_config/trust_n[4] net:eco2_n87
-cell u_config/eco2_c88 AO32x1_ASAP7_75t_L A1=frozen:u_config/place6701@Y A2=frozen:u_config/_10429_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07615_@Y B2=reg:u_config/trust_n[5] Y=net:eco2_n88
+cell u_config/eco2_c88 AO32x1_ASAP7_75t_L A1=frozen:u_config/place6688@Y A2=frozen:u_config/_10429_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_07615_@Y B2=reg:u_config/trust_n[5] Y=net:eco2_n88
 cell u_config/eco2_c89 NAND2x1_ASAP7_75t_L A=net:eco2_n88 B=frozen:u_config/_05448_@Y Y=net:eco2_n89
 endpoint u_config/trust_n[5] net:eco2_n89
-cell u_config/eco2_c90 AO32x1_ASAP7_75t_L A1=frozen:u_config/place6701@Y A2=frozen:u_config/_10432_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_10391_@Y B2=reg:u_config/trust_n[6] Y=net:eco2_n90
+cell u_config/eco2_c90 AO32x1_ASAP7_75t_L A1=frozen:u_config/place6688@Y A2=frozen:u_config/_10432_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_10391_@Y B2=reg:u_config/trust_n[6] Y=net:eco2_n90
 cell u_config/eco2_c91 NAND2x1_ASAP7_75t_L A=net:eco2_n90 B=frozen:u_config/_05448_@Y Y=net:eco2_n91
 endpoint u_config/trust_n[6] net:eco2_n91
-cell u_config/eco2_c92 AO32x1_ASAP7_75t_L A1=frozen:u_config/place6701@Y A2=frozen:u_config/_07595_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_10281_@Y B2=reg:u_config/trust_n[7] Y=net:eco2_n92
+cell u_config/eco2_c92 AO32x1_ASAP7_75t_L A1=frozen:u_config/place6688@Y A2=frozen:u_config/_07595_@Y A3=frozen:u_config/_05558_@B B1=frozen:u_config/_10281_@Y B2=reg:u_config/trust_n[7] Y=net:eco2_n92
 cell u_config/eco2_c93 NAND2x1_ASAP7_75t_L A=net:eco2_n92 B=frozen:u_config/_05448_@Y Y=net:eco2_n93
 endpoint u_config/trust_n[7] net:eco2_n93
 
 # Trust bit in bit 5 of a port-default read
-cell u_config/eco2_c94 AO333x1_ASAP7_75t_L A1=frozen:u_config/place5476@Y A2=frozen:u_config/_07607_@Y A3=reg:u_config/trust_n[0] B1=frozen:u_config/place5476@Y B2=frozen:u_config/_10429_@Y B3=reg:u_config/trust_n[1] C1=frozen:u_config/place5476@Y C2=frozen:u_config/_10432_@Y C3=reg:u_config/trust_n[2] Y=net:eco2_n94
-cell u_config/eco2_c95 AO333x1_ASAP7_75t_L A1=frozen:u_config/place5476@Y A2=frozen:u_config/_07595_@Y A3=reg:u_config/trust_n[3] B1=frozen:u_config/place6701@Y B2=frozen:u_config/_07607_@Y B3=reg:u_config/trust_n[4] C1=frozen:u_config/place6701@Y C2=frozen:u_config/_10429_@Y C3=reg:u_config/trust_n[5] Y=net:eco2_n95
-cell u_config/eco2_c96 AO33x2_ASAP7_75t_L A1=frozen:u_config/place6701@Y A2=frozen:u_config/_10432_@Y A3=reg:u_config/trust_n[6] B1=frozen:u_config/place6701@Y B2=frozen:u_config/_07595_@Y B3=reg:u_config/trust_n[7] Y=net:eco2_n96
+cell u_config/eco2_c94 AO333x1_ASAP7_75t_L A1=frozen:u_config/place5448@Y A2=frozen:u_config/_07607_@Y A3=reg:u_config/trust_n[0] B1=frozen:u_config/place5448@Y B2=frozen:u_config/_10429_@Y B3=reg:u_config/trust_n[1] C1=frozen:u_config/place5448@Y C2=frozen:u_config/_10432_@Y C3=reg:u_config/trust_n[2] Y=net:eco2_n94
+cell u_config/eco2_c95 AO333x1_ASAP7_75t_L A1=frozen:u_config/place5448@Y A2=frozen:u_config/_07595_@Y A3=reg:u_config/trust_n[3] B1=frozen:u_config/place6688@Y B2=frozen:u_config/_07607_@Y B3=reg:u_config/trust_n[4] C1=frozen:u_config/place6688@Y C2=frozen:u_config/_10429_@Y C3=reg:u_config/trust_n[5] Y=net:eco2_n95
+cell u_config/eco2_c96 AO33x2_ASAP7_75t_L A1=frozen:u_config/place6688@Y A2=frozen:u_config/_10432_@Y A3=reg:u_config/trust_n[6] B1=frozen:u_config/place6688@Y B2=frozen:u_config/_07595_@Y B3=reg:u_config/trust_n[7] Y=net:eco2_n96
 cell u_config/eco2_c97 OR3x1_ASAP7_75t_L A=net:eco2_n94 B=net:eco2_n95 C=net:eco2_n96 Y=net:eco2_n97
-cell u_config/eco2_c98 AO31x2_ASAP7_75t_L A1=frozen:u_config/place5264@Y A2=frozen:u_config/_09561_@Y A3=net:eco2_n97 B=frozen:u_config/_09390_@Y Y=net:eco2_n98
+cell u_config/eco2_c98 AO31x2_ASAP7_75t_L A1=frozen:u_config/place5245@Y A2=frozen:u_config/_09561_@Y A3=net:eco2_n97 B=frozen:u_config/_09390_@Y Y=net:eco2_n98
 endpoint u_config/config_read_data[5] net:eco2_n98
