@@ -619,14 +619,23 @@ global_route -end_incremental -congestion_report_file $build/5_2_eco_congestion.
 # routing again served on the base of run 24; on the grown core of run 27
 # the second try stopped on a third pin. After the first stop every signal
 # net is routed again on the guides of the incremental global route, as
-# the timing ECO does.
-file delete -force $build/5_2_eco_drc.rpt
-if {[catch {detailed_route -output_drc $build/5_2_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error "detailed route failed: $message"
+# the timing ECO does. That left 1,124 markers over the configuration
+# block and dispatch for eco2's 150 cells in run 27, so markers left there
+# send every net through a new global route of the whole block and a
+# detailed route on it, as the timing ECO did until run 26.
+proc route_markers {} {
+  global build
+  if {![file exists $build/5_2_eco_drc.rpt]} {
+    return 0
   }
-  set rerouted 0
-  foreach net [$block getNets] {
+  set file [open $build/5_2_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $markers
+}
+proc destroy_signal_wires {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial]} {
       continue
     }
@@ -634,23 +643,37 @@ if {[catch {detailed_route -output_drc $build/5_2_eco_drc.rpt -droute_end_iter 4
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    incr count
   }
+  return $count
+}
+file delete -force $build/5_2_eco_drc.rpt
+if {[catch {detailed_route -output_drc $build/5_2_eco_drc.rpt -droute_end_iter 40 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error "detailed route failed: $message"
+  }
+  set rerouted [destroy_signal_wires]
   puts "eco: DRT-1231 in the route of the changed nets, so every signal net is routed again on the kept guides ($rerouted nets)"
   file delete -force $build/5_2_eco_drc.rpt
   detailed_route -output_drc $build/5_2_eco_drc.rpt -droute_end_iter 40 -verbose 1
+  if {[route_markers] > 0} {
+    puts "eco: [route_markers] markers on the kept guides, so every signal net is routed globally and in detail again"
+    set rerouted [destroy_signal_wires]
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $build/5_2_eco_congestion.rpt
+    file delete -force $build/5_2_eco_drc.rpt
+    detailed_route -output_drc $build/5_2_eco_drc.rpt -droute_end_iter 40 -verbose 1
+  }
 }
 check_antennas -report_file $build/5_2_eco_antennas.rpt
 
-set markers 0
-if {[file exists $build/5_2_eco_drc.rpt]} {
-  set file [open $build/5_2_eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
+set markers [route_markers]
 
 write_stage 5_2_eco
 
 puts "eco: instances added [llength $new_insts], removed [llength $removed], resized $resized, moved $moved"
 puts "eco: nets rerouted $rerouted"
 puts "eco: router markers $markers"
+if {$markers > 0} {
+  error "eco: the route leaves $markers markers"
+}
