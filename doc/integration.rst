@@ -71,19 +71,19 @@ The mean clock arrival at the block's registers, from the clock pin, is:
      - TT
      - FF
    * - ``clk_core``
-     - 388 ps
-     - 281 ps
-     - 221 ps
+     - 401 ps
+     - 289 ps
+     - 228 ps
    * - ``clk_mac``
-     - 371 ps
-     - 269 ps
-     - 213 ps
+     - 366 ps
+     - 267 ps
+     - 212 ps
 
 These come from the sign-off run on the final layout of the base revision
-in run 24, on the floorplan before run 26; the base of run 26 has not been
-signed off. The port
-budgets count from these arrivals, so the top balances its own registers
-that talk to the block against them.
+in run 27. The port budgets count from these arrivals, so the top balances
+its own registers that talk to the block against them. The registers at
+the ports arrive within 25 ps (``clk_core``) and 30 ps (``clk_mac``) of
+them at SS.
 
 Scan chains
 -----------
@@ -91,7 +91,7 @@ Scan chains
 The block has 16 scan chains between ``scan_in[i]`` and ``scan_out[i]``,
 shifted at up to 100 MHz with ``scan_en`` high and ``test_mode`` high.
 Chains 0 to 4 hold the ``clk_mac`` flops and chains 5 to 15 the
-``clk_core`` flops, 992 to 1,025 flops a chain (16,036 in all, runs 24 and 26). Each chain
+``clk_core`` flops, 992 to 1,025 flops a chain (16,036 in all, runs 24, 26 and 27). Each chain
 is clocked by its own domain's clock pin. The scan flops have only an
 inverting output, so a chain inverts at every flop. The chain table, with
 the order and inversion of every flop, is written by the flow
@@ -119,11 +119,11 @@ The static drop limit of 2.5% per rail applies to the block's own grid
 from those points. The chip's drop from its supply to the bumps adds to it
 and must be budgeted at the top. The SRAM power assumed is 2.0 mW per
 64x256 macro and 1.2 mW per 64x64 macro, on top of the Liberty's charge
-for each clock edge. On the line-rate workload the block draws 58.7 mW at
-TT, and the worst static drop is 1.55% on VDD and 1.78% on VSS (sign-off,
-run 24, with 81 VDD and 66 VSS feed points). The core of run 26 sits
-0.54 um further west, and with it the M9 straps, so six VSS feed points
-fall off the straps under their pads and the grid has 60.
+for each clock edge. On the line-rate workload the block draws 58.8 mW at
+TT, and the worst static drop is 1.69% on VDD and 1.68% on VSS (sign-off,
+run 27, with 81 VDD and 60 VSS feed points). The core of run 26 sits
+0.54 um further west than before, and with it the M9 straps, so six VSS
+feed points of the earlier 66 fall off the straps under their pads.
 
 Configuration packets
 ---------------------
@@ -150,13 +150,14 @@ starts from. Their timing budgets are the same.
    * - base
      - as in ``doc/interface.rst``
      - netlist freeze (run 10), laid out again from the mended sources
-       (run 24) and in the grown core (run 26)
-     - run 24 on the floorplan before; run 26 misses hold at FF
+       (run 24) and in the grown core (runs 26 and 27)
+     - run 27
    * - ``eco1``
      - overrun stop: a walk whose next base reaches byte 64 ends as
        ``TRUNCATED`` and the frame takes its port default
-     - 16 gates added and 4 removed in the three lanes (runs 11 and 24)
-     - run 24 on the floorplan before; not laid out in the grown core
+     - 23 cells added and 12 removed in the three lanes (run 27; 16 and 4
+       in runs 11 and 24)
+     - run 27
    * - ``eco2``
      - ``eco1`` plus PCP trust: bit 5 of each port default word is a trust
        bit, and a frame with no rule match on a trusted port takes the
@@ -221,13 +222,14 @@ Feed points
    ``signoff/hosho_ipp_b.power.toml``, written by ``flow/scripts/pdn.tcl``
    from B's die: the base's checkerboard of 16 um pads at a 35 um pitch,
    here 6 x 4 bumps, 12 a rail, each feeding the M9 straps under its pad
-   at three points (60 VDD and 54 VSS points, run 26).
+   at three points (60 VDD and 54 VSS points, runs 26 and 27).
 
 Clock arrival
    The mean clock arrival at B's registers from the clock pin is, at SS,
-   TT and FF, 404, 293 and 232 ps on ``clk_core`` and 373, 270 and 213 ps
-   on ``clk_mac`` (sign-off, run 26). The port budgets count from these
-   arrivals as in the base.
+   TT and FF, 406, 294 and 232 ps on ``clk_core`` and 369, 268 and 211 ps
+   on ``clk_mac`` (sign-off, run 27). The port budgets count from these
+   arrivals as in the base. B's registers at ports arrive within 22 ps
+   (``clk_core``) and 47 ps (``clk_mac``, limit 64 ps) of them at SS.
 
 Spare cells
    630 spare cells in 42 clusters for metal-only changes (``doc/plan.rst``,
@@ -236,14 +238,14 @@ Spare cells
    spare flops are on the scan chains, which hold 16,168 flops in B.
 
 Hold margin
-   B's worst hold slack inside the block is +3.1 ps at FF (sign-off,
-   run 26), against +5.2 ps in the base of run 24. The
+   B's worst hold slack inside the block is +4.3 ps at FF (sign-off,
+   run 27), against +4.0 ps in the base of run 27. The
    sign-off command's notes on closing (``signoff help closing``, "asap7,
    at 20,000 cells and more") report hold inside a block 4 to 6 ps worse
-   in flat timing at a top than alone, so a top that times B flat may
-   find misses inside B that its Liberty view does not show. Such a top
-   should time B flat at FF, or B needs a timing ECO with a larger hold
-   margin first; neither was run here.
+   in flat timing at a top than alone, so a top that times the base or B
+   flat may find misses inside them that their Liberty views do not show.
+   Such a top should time the block flat at FF, or the block needs a
+   timing ECO with a larger hold margin first; neither was run here.
 
 Hand-off views
 --------------

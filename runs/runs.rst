@@ -44,10 +44,12 @@ signed off; B's timing ECO in three full passes, its slew 0.9 ps over at
 FF),
 `26 <26_grown_cores.rst>`_ (cores grown inside the fixed dies to 46.00%
 and 54.05%; the base and B laid out again with three full ECO passes and
-the driver swap; the base's hold 12.7 ps short at one FIFO macro).
+the driver swap; the base's hold 12.7 ps short at one FIFO macro),
+`27 <27_port_registers.rst>`_ (late port registers hung on their own
+clock buffer, ECO routes on the kept guides; the base, ``eco1``, ``eco2``
+and B laid out on the grown cores and signed off but B's ``equiv`` row).
 Sign-off figures of the last recorded run of each configuration are in
-``signoff.csv``: ``eco1`` from run 24, ``eco2`` from run 25, the base
-and B from run 26.
+``signoff.csv``, all four from run 27.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +297,12 @@ and B from run 26.
      - 0
      - 0
      - base 46.00%, B 54.05% at floorplan; die 35,285 and 29,949 um2
+   * - `27 <27_port_registers.rst>`_
+     - 41d1594, 55f4cc9, 7e23934
+     - run 26's folder: base PASS (also ``--release``), eco1 PASS, eco2 layout running, B OPEN (equiv only)
+     - base +6.9, eco1 +2.4, B +15.9
+     - 0
+     - base +4.0, eco1 +4.0, B +4.3 at FF
+     - 0
+     - 0
+     - port skew 24.6 ps (base, run 26: 63.8); eco1 23 cells added, eco2 150

@@ -13,23 +13,23 @@ for metal-only changes.
 ![Routed layout](doc/images/routed.png)
 
 The picture is the final routed database of the base (`6_final.odb`,
-run 26, flow of commit a999518): capture and the two header FIFO columns
+run 27, flow of commit 41d1594): capture and the two header FIFO columns
 on the west, the three lane macros flush with the north edge, results
-leaving on the east, test pins on the south. That database misses hold
-and port skew (see Status). `doc/images/congestion.png` is the global-route congestion
-map of the same run. Both are written by the flow (`save_image` in
-`finish.tcl` and `route.tcl`) and scaled to 640 pixels with ImageMagick's
-`convert`. `doc/images/eco2_cells.png` shows the final `eco2` database of
-run 25, on the floorplan before run 26, with its 150 new instances
-highlighted (`make eco2-picture`, scaled to 800 pixels).
+leaving on the east, test pins on the south. `doc/images/congestion.png`
+is the global-route congestion map of the same layout (run 26, whose
+stages up to detailed routing run 27 kept). Both are written by the flow
+(`save_image` in `finish.tcl` and `route.tcl`) and scaled to 640 pixels
+with ImageMagick's `convert`. `doc/images/eco2_cells.png` shows the final
+`eco2` database of run 27 with its 150 new instances highlighted (`make
+eco2-picture`, scaled to 800 pixels).
 
 ![Stepping B, routed](doc/images/b_routed.png)
 
-Stepping B's final routed database of run 26 (flow of commit a999518):
+Stepping B's final routed database of run 27 (flow of commit 41d1594):
 the base's three lane columns in a die of 203.904 x 146.88 um, with
 capture and dispatch narrowed. `doc/images/b_congestion.png` is its
-global-route congestion map, and `doc/images/b_congestion_a.png` and
-`b_congestion_b.png` those of the two floorplan candidates (run 18,
+global-route congestion map (run 26), and `doc/images/b_congestion_a.png`
+and `b_congestion_b.png` those of the two floorplan candidates (run 18,
 before the mends).
 
 ## Status
@@ -43,91 +43,91 @@ copies.
 
 Run 26 (`runs/26_grown_cores.rst`) sized both cores for the mended
 netlists inside the dies fixed at RTL freeze, so that the starting
-utilization is met again: 46.00% in the base (core 217.512 x 155.52 um)
-and 54.05% in B (core 200.88 x 143.64 um, planned 54.04%). It laid the
-base and B out again in one folder at `THREADS=8`, with the timing ECO
-of a999518 (three passes, each repair followed by a route of the whole
-block, then the driver swap).
+utilization is met: 46.00% in the base (core 217.512 x 155.52 um) and
+54.05% in B (core 200.88 x 143.64 um, planned 54.04%). Run 27
+(`runs/27_port_registers.rst`) took the base and B from run 26's routed
+databases through the timing ECO of commit 41d1594 (three passes, each
+repair followed by a route of every net on the kept global-route guides,
+with the registers at ports that the tree clocks late hung on a buffer of
+their own), and laid `eco1` and `eco2` out on the new base with the ECO
+stage of commit 55f4cc9 and `eco2`'s written patch of commit 7570fce, all
+in one folder at `THREADS=8`.
 
+* The base is **signed off**: `SIGNOFF PASS hosho_ipp: 29 passed; not
+  applicable: lock, frozen, antenna, levels, faults` with `--release`
+  (the first run, with `--record`, failed only on the two rows of
+  `signoff/pending` under which nothing failed any more; they went in
+  64e8b1c). Setup +6.9 ps at SS, hold +4.0 ps at FF, `clk_core` port
+  skew 24.6 ps (run 26: 63.8 ps), drop 1.69%, 58.8 mW. Own checks:
+  `SCAN PASS`, `MACRO EDGES PASS`, floorplan check 0 failed; `XCHECK
+  PASS` stands from run 26 on the same sources, where `make` had nothing
+  to redo.
+* `eco1` is **signed off** on the new base: `SIGNOFF PASS
+  hosho_ipp_eco1: 29 passed; not applicable: lock, antenna, levels,
+  faults, record` (its `--release` run had not ended at this commit). 23 cells added, 12 removed, none
+  moved, the clock tree, pins and outline unchanged; its route of the
+  changed nets stopped with DRT-1231, so every net was routed again on
+  the kept guides. Setup +2.4 ps at SS, hold +4.0 ps at FF, drop 1.68%,
+  57.9 mW, 100% of lines and branches. Own checks on its patched sources
+  and final database: `XCHECK PASS`, `MACRO EDGES PASS`, `SCAN PASS`,
+  `check_frozen: 0 failed`.
+* `eco2` is **not yet signed off** on the new base. Its written patch
+  (150 cells, 48 of them scan flops) was carried over to the new `eco1`
+  netlist and proved (`eco_diff.py --given`), with its three repair-buffer
+  pins chosen again by slack (7570fce). Its first layout's route on the
+  kept guides after a DRT-1231 stop left 1,124 markers over the
+  configuration block and dispatch; the stage now routes the whole block
+  on a new global route in that case (7e23934), and that layout was
+  running at this commit.
 * Stepping B is **not signed off**, and only its `tool:` row stands
-  open. Its sign-off run of run 26 gave `SIGNOFF OPEN hosho_ipp_b (not
-  signed off): 27 passed; open: equiv; not applicable: lock, frozen,
-  antenna, levels, faults, record`: setup +11.7 ps at SS, hold +3.1 ps at
-  FF, no slew or capacitance violation, drop
-  1.57%, 57.8 mW, 100% of lines and branches covered. Its own checks
-  passed on its patched sources and final database (`XCHECK PASS`,
-  `MACRO EDGES PASS`, `SCAN PASS` on 16 chains of 1,003 to 1,027 flops,
-  floorplan check 0 failed). `equiv` leaves 38 of its 84 spare scan flops
-  undecided, since the synthesized netlist cannot hold them
-  (`signoff/pending`).
-* The base is **not signed off**. Its floorplan check passes with 0
-  failed items (46.00%). After the three ECO passes the flow's own timing
-  reads setup +21.3 ps at SS and hold -12.7 ps at FF at one pin, the read
-  enable of header FIFO macro `g_slice[1]`: the enable comes from dispatch
-  through one buffer that feeds all four macros of the column, and the
-  macro's clock arrives 119 ps after the launching register's, so delay
-  on that buffer that mends hold breaks setup at the other macros. Each
-  full route of the ECO moved this pin's hold by 10 to 18 ps (-10.5, -5.2
-  and -12.7 ps after the three routes). Its sign-off run gave `SIGNOFF
-  FAIL hosho_ipp (not signed off): 26 passed; failed: slack, clocks`:
-  that hold miss in both modes,
-  and the `clk_core` port skew, 63.8 ps against 50 ps at SS (7 of 58 port
-  registers over, the worst a `read_gray` register of the descriptor
-  queue). Both stand in `signoff/pending`. Its own checks passed
-  (`XCHECK PASS`, `MACRO EDGES PASS`, `SCAN PASS` on the final database).
-* `eco1` and `eco2` have **not been laid out** on the new base, and
-  `make eco1` and `make eco2` were not run at this commit. Three pins of
-  `eco2`'s written patch (`eco/eco2_cells.txt`) name repair buffers that
-  run 25's base layout placed (`u_config/place6701`, `place5476`,
-  `place5264`); on a new base layout they must be carried over with
-  `flow/scripts/eco_rename.py --candidates` and chosen again by slack.
-  The sign-offs of runs 24 and 25 (base, `eco1` and `eco2` **SIGNOFF
-  PASS** at commits d21782f and 16b1103, on the floorplan before run 26,
-  at 46.56% starting utilization) are superseded.
-* Open: the base's hold at that macro pin and its `clk_core` port skew,
-  `eco1` and `eco2` on the new base, B's `equiv` (`tool:` row), `make
-  handoff` and `make b-handoff` on the new databases, one `make signoff`
-  to the end, and a release.
+  open: `SIGNOFF OPEN hosho_ipp_b (not signed off): 27 passed; open:
+  equiv; not applicable: lock, frozen, antenna, levels, faults, record`.
+  Setup +15.9 ps at SS, hold +4.3 ps at FF, drop 1.57%, 57.8 mW, 100% of
+  lines and branches covered. Own checks: `MACRO EDGES PASS`, `SCAN PASS`
+  on 16 chains of 1,003 to 1,027 flops, floorplan check 0 failed;
+  `XCHECK PASS` stands from run 26. `equiv` leaves 38 of its 84 spare
+  scan flops undecided, since the synthesized netlist cannot hold them
+  (`signoff/pending`); tried again with signoff 1.6d, it gave the same.
+* Open: `eco2`'s layout and sign-off on the new base, B's `equiv`
+  (`tool:` row), `make handoff` on the new base and ECO databases, one
+  `make signoff` to the end on these sources, and a release of all four.
+  `make b-handoff` wrote B's views in run 27's folder and passed its four
+  mode SDC checks.
 
-| Target | Goal | Base (run 26, a999518) | B (run 26, a999518) |
-|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +21.3 ps | setup +11.7 ps |
-| MAC clock | 781.25 MHz | met | met |
-| hold | 0 at SS, TT and FF, both modes | **-12.7 ps at FF, miss** | +3.1 ps at FF |
-| port skew | at most 50 ps at port registers | **63.8 ps on `clk_core`, miss** | 48.7 ps |
-| scan shift | 100 MHz | setup +188.9 ps | setup +127.7 ps |
-| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 |
-| header latency | at most 32 cycles | 29 | 29 |
-| utilization at floorplan | 46% (B: its derivation, 54.04%) | 46.00% | 54.05% |
-| aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.399, 35,285 um2 | 1.398, 29,949.4 um2 |
-| SLVT share | at most 28% | 20.2% of 64,629 cells | 19.5% of 66,054 cells |
-| size | about 50,000 instances, 11 macros | 60,559 synthesized cells, 11 macros | 60,874 synthesized cells, 630 spare cells, 11 macros |
-| M7 holds | every third track | 1,150 of 3,449 tracks | 1,062 of 3,186 tracks |
-| static IR drop | 2.5% per rail | 1.69% (worst rail) | 1.57% (worst rail) |
-| workload power (TT) | | 58.8 mW | 57.8 mW |
-| DRC, LVS, routing | clean | clean | clean |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches |
-| sign-off verdict | `SIGNOFF PASS` | **FAIL** (hold at FF, `clk_core` port skew) | **OPEN**, `equiv` on its `tool:` row |
+| Target | Goal | Base | `eco1` | `eco2` | B |
+|---|---|---|---|---|---|
+| core clock | 1.0 GHz at SS, 5% OCV | setup +6.9 ps | setup +2.4 ps | not laid out | setup +15.9 ps |
+| MAC clock | 781.25 MHz | met | met | met | met |
+| hold | 0 at SS, TT and FF, both modes | +4.0 ps at FF | +4.0 ps at FF | not laid out | +4.3 ps at FF |
+| port skew | 5% of the period at port registers | 24.6 ps `clk_core`, 30.0 ps `clk_mac` | 24.4 ps `clk_core`, 29.2 ps `clk_mac` | not laid out | 22.2 ps `clk_core`, 47.0 ps `clk_mac` |
+| scan shift | 100 MHz | setup +186.6 ps | setup +178.2 ps | not laid out | setup +158.7 ps |
+| header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 | 2.00 |
+| header latency | at most 32 cycles | 29 | 29 | 29 | 29 |
+| utilization at floorplan | 46% (B: its derivation, 54.04%) | 46.00% | (base's) | (base's) | 54.05% |
+| aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.399, 35,285 um2 | same | same | 1.398, 29,949.4 um2 |
+| SLVT share | at most 28% | 20.2% of 64,659 cells | 20.1% of 64,670 cells | not laid out | 19.6% of 65,958 cells |
+| ECO size | at most 150 cells added | | 23 added, 12 removed | not laid out | |
+| static IR drop | 2.5% per rail | 1.69% (worst rail) | 1.68% | not laid out | 1.57% (worst rail) |
+| workload power (TT) | | 58.8 mW | 57.9 mW | not laid out | 57.8 mW |
+| DRC, LVS, routing | clean | clean | clean | not laid out | clean |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | not laid out | 100% lines and branches |
+| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** | not run | **OPEN**, `equiv` on its `tool:` row |
 
-The figures are those of the sign-off runs of run 26, in one folder at the
-flow of commit a999518.
-Header interval and latency are the bench's on each configuration's own
-sources. `eco1` and `eco2` have no figures on the new floorplan; those of
-runs 24 and 25, on the floorplan before, are in `runs/24_mends_four.rst`
-and `runs/25_eco2_b_mends.rst`, and those of release 1.2, before the
-mends, in `runs/23_clean_final.rst`. `signoff/pending` holds three rows: a `tool:` row for B's
-spare flops in `equiv` (38 of 84 undecided in runs 25 and 26; each has D
-tied low and its output on scan inputs only, which the spare item of B's
-floorplan check proves, and the scan shift simulation passes through
-them), and the base's two misses of run 26, hold at FF on one FIFO
-macro's read enable and the `clk_core` port skew.
-
+The figures are those of the sign-off runs of run 27, in one folder at the
+flows of commits 41d1594 (base and B) and 55f4cc9 (`eco1`, whose route
+takes the same path at 7e23934). The SLVT share of `eco1` is counted on
+its final netlist as the floorplan check counts the base's. Header interval and latency are the bench's on each
+configuration's own sources. `signoff/pending` holds one row, the `tool:`
+row for B's spare flops in `equiv` (38 of 84 undecided in runs 25, 26
+and 27; each has D tied low and its output on scan inputs only, which
+the spare item of B's floorplan check proves, and the scan shift
+simulation passes through them). The release of the four, after release
+1.2, is not made: B's open row fails the release bars.
 
 ### Stepping B against the base
 
-Figures of the final databases of run 26, from their sign-off runs (drop
-and power at the workload); utilization after routing is the final
-report's.
+Figures of the final databases of run 27, from their sign-off runs (drop
+and power at the workload); utilization after routing is sign-off's.
 
 | Figure | Base | B |
 |---|---|---|
@@ -135,14 +135,14 @@ report's.
 | core area | 217.512 x 155.52 um = 33,827.5 um2 | 200.88 x 143.64 um = 28,854.4 um2 |
 | utilization at floorplan | 46.00% | 54.05% |
 | utilization after routing (fill excluded) | 52% | 62% |
-| setup at SS, clk_core | +21.3 ps | +11.7 ps |
-| hold at FF | -12.7 ps | +3.1 ps |
-| static drop VDD / VSS | 1.69% / 1.68% | 1.57% / 1.54% |
+| setup at SS, clk_core | +6.9 ps | +15.9 ps |
+| hold at FF | +4.0 ps | +4.3 ps |
+| static drop VDD / VSS | 1.69% / 1.68% | 1.57% / 1.55% |
 | workload power (TT) | 58.8 mW | 57.8 mW |
-| SLVT share | 20.2% of 64,629 cells | 19.5% of 66,054 cells |
-| cells (final, without taps and fill) | 64,629 | 66,054 (630 of them spare) |
+| SLVT share | 20.2% of 64,659 cells | 19.6% of 65,958 cells |
+| cells (final, without taps and fill) | 64,659 | 65,958 (630 of them spare) |
 | spare cells | none | 630 (504 gates, 84 flops, 42 tie cells in 42 clusters) |
-| wire length | 658,129 um | 639,289 um |
+| wire length | 660,395 um | 639,105 um |
 
 ## Release
 
@@ -210,7 +210,9 @@ run of run 20 and two sign-off runs, and on commit df10adb in 17 minutes
 commit 2ff0475 in 24 minutes 52 seconds beside run 24's sign-off runs, and
 on commit e89ff6c in 25 minutes 14 seconds beside run 25's B timing ECO
 and sign-off run, and on commit bee8a10 (run 26's floorplan stages and
-check) in 11 minutes 26 seconds with the machine nearly to itself. Other targets:
+check) in 11 minutes 26 seconds with the machine nearly to itself, and
+on commit 7e23934 (run 27's ECO stages) in 20 minutes 55 seconds beside
+`eco2`'s ECO stage and `eco1`'s `--release` run. Other targets:
 
 | Target | Does |
 |---|---|
@@ -277,7 +279,11 @@ Run 26 ran the base and B side by side at `THREADS=8` from their
 synthesized netlists: floorplan to detailed route took 1 hour 20 minutes
 for each, and the timing ECO's three passes of whole-block routes took
 1 hour 34 minutes in the base, 20 to 40 minutes a pass beside other
-runs. A sign-off run took about 55 minutes at `-j 4`.
+runs. A sign-off run took about 55 minutes at `-j 4`. In run 27 the
+timing ECO on the kept guides took 1 hour 22 minutes in the base (routes
+of 14 to 21 minutes) and 1 hour 31 minutes in B (33 minutes a route),
+side by side; the base's sign-off run took 31 minutes and its `--release`
+run 35 minutes, beside other runs.
 
 The own checks cover what the command does not measure. On the final base
 database of run 10 they gave `SCAN PASS` (16 chains, 966 to 1,022 flops),
@@ -308,24 +314,34 @@ These were found by tests, by probes or by reasoning, and stay open:
   database rules also follow file dates, not content stamps, so an
   unchanged base database with a new date makes them run again. Run 25
   refreshed its copies by hand (`runs/25_eco2_b_mends.rst`).
-* The timing ECO of the base and B routes the whole block again after
+* The timing ECO of the base and B routes every signal net again after
   each repair, in three passes, because an incremental route of the
   changed nets stopped with DRT-1231 on an untouched register pin (B in
   runs 19 and 25, the base in run 26, there also with `pin_access` run
   first) or sent changed nets round the crowded descriptor queue (B, run
-  25). Each full route moves setup and hold by several picoseconds, so
-  the last pass's result is a draw around the repair margins of 5 ps, and
-  only the driver swap after it looks at slew and capacitance again. The
-  sign-off command's notes on closing (`signoff help closing`, "asap7, at
-  20,000 cells and more") describe the same stop and two cures (the nets
-  of the stopped pins destroyed too and the route run again, or every
-  wire destroyed with the guides kept). The second was tried once, in a
-  scratch folder on the base's third-pass database (run 26): hold moved
-  by 0.9 ps in its route, but one lane 2 net came out 6.5 ps over the
-  slew limit with a driver that has no faster twin. The stage does not
-  use it yet. The cause inside the router was not found. Flat timing at a top can read hold
-  inside a block a few picoseconds worse than the block alone
-  (`doc/integration.rst`, "Hold margin").
+  25). Since run 27 it routes on the guides of the incremental global
+  route, one of the two cures in the sign-off command's notes on closing
+  (`signoff help closing`, "asap7, at 20,000 cells and more"), and the
+  ECO stage of `eco1` and `eco2` falls back to the same after a DRT-1231
+  stop (both stopped so in run 27). The result of a pass is still a draw
+  around the repair margins of 5 ps: legalization of a pass's new cells
+  moves neighbouring cells, clock buffers and gates among them, and their
+  nets get new guides. In the base's second pass of run 27 that moved
+  eight clock buffers and a clock gate of the descriptor queue by up to
+  1.8 um, one `clk_mac` branch came out 27 ps later, and hold fell to
+  -20.0 ps at 55 endpoints, which the third pass mended. Locking every
+  unchanged cell around the pass's `detailed_placement` (the notes' ECO
+  rule) was written but not run, so the stage does not use it. The
+  cause of DRT-1231 inside the router was not found. Flat timing at a
+  top can read hold inside a block a few picoseconds worse than the
+  block alone (`doc/integration.rst`, "Hold margin").
+* A register at a port that the tree clocks more than 4% of the period
+  after the mean is hung on a buffer of its own by the timing ECO, fed
+  from a net up its branch chosen by a delay fitted over the tree. The
+  fit is rough: it estimated the seven moved registers of run 27 15 ps
+  before the mean, and sign-off found the worst of them 24.6 ps before
+  it. It does not move registers that arrive early, and it was needed in
+  the base only.
 * Run 21 rebuilt `eco2` with three new registers on other clock leaves
   than release 1.1's, because the ECO stage broke ties between leaves in
   an order of memory addresses (`runs/21_clean_four.rst`). The stage now
