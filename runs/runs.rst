@@ -47,9 +47,10 @@ and 54.05%; the base and B laid out again with three full ECO passes and
 the driver swap; the base's hold 12.7 ps short at one FIFO macro),
 `27 <27_port_registers.rst>`_ (late port registers hung on their own
 clock buffer, ECO routes on the kept guides; the base, ``eco1``, ``eco2``
-and B laid out on the grown cores and signed off but B's ``equiv`` row).
+and B laid out on the grown cores; the base and ``eco1`` signed off, B
+open on its ``equiv`` row).
 Sign-off figures of the last recorded run of each configuration are in
-``signoff.csv``, all four from run 27.
+``signoff.csv``: the base, ``eco1`` and B from run 27, ``eco2`` from run 25.
 
 .. list-table::
    :header-rows: 1
