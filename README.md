@@ -64,7 +64,8 @@ in one folder at `THREADS=8`.
   to redo.
 * `eco1` is **signed off** on the new base: `SIGNOFF PASS
   hosho_ipp_eco1: 29 passed; not applicable: lock, antenna, levels,
-  faults, record` (its `--release` run had not ended at this commit). 23 cells added, 12 removed, none
+  faults, record` and with `--release` `SIGNOFF PASS hosho_ipp_eco1: 30 passed; not
+  applicable: lock, antenna, levels, faults`. 23 cells added, 12 removed, none
   moved, the clock tree, pins and outline unchanged; its route of the
   changed nets stopped with DRT-1231, so every net was routed again on
   the kept guides. Setup +2.4 ps at SS, hold +4.0 ps at FF, drop 1.68%,
@@ -111,7 +112,7 @@ in one folder at `THREADS=8`.
 | workload power (TT) | | 58.8 mW | 57.9 mW | not laid out | 57.8 mW |
 | DRC, LVS, routing | clean | clean | clean | not laid out | clean |
 | coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | not laid out | 100% lines and branches |
-| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** | not run | **OPEN**, `equiv` on its `tool:` row |
+| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | not run | **OPEN**, `equiv` on its `tool:` row |
 
 The figures are those of the sign-off runs of run 27, in one folder at the
 flows of commits 41d1594 (base and B) and 55f4cc9 (`eco1`, whose route
@@ -145,6 +146,13 @@ and power at the workload); utilization after routing is sign-off's.
 | wire length | 660,395 um | 639,105 um |
 
 ## Release
+
+In run 27's folder the base and `eco1` of the grown cores pass the
+release bars: `signoff run --release` gave `SIGNOFF PASS hosho_ipp: 29
+passed` and `SIGNOFF PASS hosho_ipp_eco1: 30 passed` (`lock` had no
+lock folder to compare against there and is not applicable). `eco2` was
+not run with `--release`, and B cannot pass the bars with its open row,
+so no new release is cut.
 
 Release 1.2, before the capture and dispatch mends, holds the base, `eco1`
 and `eco2` of release 1.1, whose DEF and netlists `make signoff` rebuilt
