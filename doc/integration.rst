@@ -163,8 +163,10 @@ starts from. Their timing budgets are the same.
        bit, and a frame with no rule match on a trusted port takes the
        outer VLAN tag's PCP as its priority
      - 150 cells added (48 of them scan flops on existing clock-gate
-       leaves and chains, 4 of them hold buffers), none removed (run 25)
-     - run 25 on the floorplan before; not laid out in the grown core
+       leaves and chains, 4 of them hold buffers), none removed (runs 25
+       and 27)
+     - run 25 on the floorplan before; in the grown core (run 27) it
+       misses hold at FF by up to 11.8 ps and setup at SS by 3.2 ps
 
 The ECO revisions' patched specification is in ``eco/``. In ``eco2`` the
 scan chains hold 16,084 flops instead of 16,036, and the chain table of

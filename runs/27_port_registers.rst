@@ -202,3 +202,31 @@ configuration block and dispatch (x = 100 to 170 um, y = 30 to 70 um).
 The stage had gone on to its final database with them; it now stops on
 markers, and after markers on the kept guides it routes the whole block
 on a new global route (7e23934).
+
+The second layout (7e23934) ended its route on the kept guides at the
+same 1,124 markers, then routed the whole block on a new global route
+with 0 markers. Own checks (run by hand beside the sign-off run, as
+``make eco2-signoff`` runs them one after another): ``XCHECK PASS`` and
+``MACRO EDGES PASS`` on ``eco2``'s patched sources, ``SCAN PASS``,
+``check_frozen: 0 failed``. The sign-off run (``--record``) failed
+``slack`` and passed its other 25 checks; its ``drc`` check had not ended
+when this record was written.
+
+It misses setup by 3.2 ps at SS on two endpoints, a FIFO read clock-gate
+enable fed from ``u_ingress/u_desc_queue/read_select[124]``, and hold at
+FF on 10 endpoints by up to 11.8 ps: the new outer-tag flops of all three
+lanes (``g_lane[2]`` ``tag_c_n[2]`` -11.8, ``g_lane[0]`` ``tag_c_n[1]``
+-8.0, ``g_lane[2]`` ``tag_c_n[0]`` -6.6, ``g_lane[1]`` ``tag_c_n[1]``
+-6.0 and ``tag_c_n[0]`` -4.7 ps), each from a window register of its
+lane, and descriptor-queue and capture registers by up to 3.6 ps, whose
+clock nets the new global route had moved. The patch's four hold buffers
+sit where ``eco2``'s layout of run 25 missed hold, on lane 0, and the
+patch is at its limit of 150 cells, so a hold buffer more, or a timing
+ECO pass, would break the limit.
+
+Hand-off views
+--------------
+
+``make handoff`` (base, ``eco1``, ``eco2``) and ``make b-handoff`` wrote
+the views of run 27's databases and passed their 16 mode SDC checks
+(each mode SDC read back alone in ``sta`` at SS and FF).

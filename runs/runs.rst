@@ -47,10 +47,10 @@ and 54.05%; the base and B laid out again with three full ECO passes and
 the driver swap; the base's hold 12.7 ps short at one FIFO macro),
 `27 <27_port_registers.rst>`_ (late port registers hung on their own
 clock buffer, ECO routes on the kept guides; the base, ``eco1``, ``eco2``
-and B laid out on the grown cores; the base and ``eco1`` signed off, B
-open on its ``equiv`` row).
+and B laid out on the grown cores; the base and ``eco1`` signed off,
+``eco2`` short of hold and setup, B open on its ``equiv`` row).
 Sign-off figures of the last recorded run of each configuration are in
-``signoff.csv``: the base, ``eco1`` and B from run 27, ``eco2`` from run 25.
+``signoff.csv``: the base, ``eco1`` and B from run 27, ``eco2`` from run 25 (its run 27 sign-off run had not ended).
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +300,10 @@ Sign-off figures of the last recorded run of each configuration are in
      - base 46.00%, B 54.05% at floorplan; die 35,285 and 29,949 um2
    * - `27 <27_port_registers.rst>`_
      - 41d1594, 55f4cc9, 7e23934
-     - run 26's folder: base PASS (also ``--release``), eco1 PASS, eco2 layout running, B OPEN (equiv only)
-     - base +6.9, eco1 +2.4, B +15.9
-     - 0
-     - base +4.0, eco1 +4.0, B +4.3 at FF
+     - run 26's folder: base PASS (also ``--release``), eco1 PASS (also ``--release``), eco2 FAIL (hold at FF, setup), B OPEN (equiv only)
+     - base +6.9, eco1 +2.4, eco2 -3.2, B +15.9
+     - eco2 -4.8, others 0
+     - base +4.0, eco1 +4.0, eco2 -11.8, B +4.3 at FF
      - 0
      - 0
      - port skew 24.6 ps (base, run 26: 63.8); eco1 23 cells added, eco2 150

@@ -72,14 +72,24 @@ in one folder at `THREADS=8`.
   57.9 mW, 100% of lines and branches. Own checks on its patched sources
   and final database: `XCHECK PASS`, `MACRO EDGES PASS`, `SCAN PASS`,
   `check_frozen: 0 failed`.
-* `eco2` is **not yet signed off** on the new base. Its written patch
-  (150 cells, 48 of them scan flops) was carried over to the new `eco1`
-  netlist and proved (`eco_diff.py --given`), with its three repair-buffer
-  pins chosen again by slack (7570fce). Its first layout's route on the
-  kept guides after a DRT-1231 stop left 1,124 markers over the
-  configuration block and dispatch; the stage now routes the whole block
-  on a new global route in that case (7e23934), and that layout was
-  running at this commit.
+* `eco2` is laid out on the new base and **not signed off**. Its
+  written patch (150 cells, 48 of them scan flops, at its limit of 150)
+  was carried over to the new `eco1` netlist and proved (`eco_diff.py
+  --given`), with its three repair-buffer pins chosen again by slack
+  (7570fce). Its route on the kept guides after a DRT-1231 stop left
+  1,124 markers, so the stage now routes the whole block on a new global
+  route in that case (7e23934): 0 markers. Its sign-off run
+  (`--record`) failed `slack` and passed 25 other checks; its `drc` check
+  had not ended at this commit. Setup -3.2 ps at SS on 2 endpoints (a FIFO read
+  clock-gate enable from the descriptor queue's read registers), and
+  hold -11.8 ps at FF on 10 endpoints, five of them the new outer-tag
+  flops `tag_c_n` of all three lanes (-4.7 to -11.8 ps; the patch's four
+  hold buffers sit where run 25's layout missed hold, on lane 0), the
+  others descriptor-queue registers after the new global route (up to
+  -3.6 ps). A hold buffer more would break the 150-cell limit, and a
+  timing ECO pass adds cells. Own checks on its patched sources and final
+  database: `XCHECK PASS`, `MACRO EDGES PASS`, `SCAN PASS`,
+  `check_frozen: 0 failed`. 150 cells added, none removed or moved.
 * Stepping B is **not signed off**, and only its `tool:` row stands
   open: `SIGNOFF OPEN hosho_ipp_b (not signed off): 27 passed; open:
   equiv; not applicable: lock, frozen, antenna, levels, faults, record`.
@@ -89,34 +99,34 @@ in one folder at `THREADS=8`.
   `XCHECK PASS` stands from run 26. `equiv` leaves 38 of its 84 spare
   scan flops undecided, since the synthesized netlist cannot hold them
   (`signoff/pending`); tried again with signoff 1.6d, it gave the same.
-* Open: `eco2`'s layout and sign-off on the new base, B's `equiv`
-  (`tool:` row), `make handoff` on the new base and ECO databases, one
+* Open: `eco2`'s hold and setup misses, B's `equiv` (`tool:` row), one
   `make signoff` to the end on these sources, and a release of all four.
-  `make b-handoff` wrote B's views in run 27's folder and passed its four
-  mode SDC checks.
+  `make handoff` (base, `eco1`, `eco2`) and `make b-handoff` wrote the
+  views of run 27 in its folder and passed their 16 mode SDC checks.
 
 | Target | Goal | Base | `eco1` | `eco2` | B |
 |---|---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +6.9 ps | setup +2.4 ps | not laid out | setup +15.9 ps |
+| core clock | 1.0 GHz at SS, 5% OCV | setup +6.9 ps | setup +2.4 ps | **-3.2 ps, miss** | setup +15.9 ps |
 | MAC clock | 781.25 MHz | met | met | met | met |
-| hold | 0 at SS, TT and FF, both modes | +4.0 ps at FF | +4.0 ps at FF | not laid out | +4.3 ps at FF |
-| port skew | 5% of the period at port registers | 24.6 ps `clk_core`, 30.0 ps `clk_mac` | 24.4 ps `clk_core`, 29.2 ps `clk_mac` | not laid out | 22.2 ps `clk_core`, 47.0 ps `clk_mac` |
-| scan shift | 100 MHz | setup +186.6 ps | setup +178.2 ps | not laid out | setup +158.7 ps |
+| hold | 0 at SS, TT and FF, both modes | +4.0 ps at FF | +4.0 ps at FF | **-11.8 ps at FF, miss** | +4.3 ps at FF |
+| port skew | 5% of the period at port registers | 24.6 ps `clk_core`, 30.0 ps `clk_mac` | 24.4 ps `clk_core`, 29.2 ps `clk_mac` | not read | 22.2 ps `clk_core`, 47.0 ps `clk_mac` |
+| scan shift | 100 MHz | setup +186.6 ps | setup +178.2 ps | not read | setup +158.7 ps |
 | header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 | 2.00 |
 | header latency | at most 32 cycles | 29 | 29 | 29 | 29 |
 | utilization at floorplan | 46% (B: its derivation, 54.04%) | 46.00% | (base's) | (base's) | 54.05% |
 | aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.399, 35,285 um2 | same | same | 1.398, 29,949.4 um2 |
-| SLVT share | at most 28% | 20.2% of 64,659 cells | 20.1% of 64,670 cells | not laid out | 19.6% of 65,958 cells |
-| ECO size | at most 150 cells added | | 23 added, 12 removed | not laid out | |
-| static IR drop | 2.5% per rail | 1.69% (worst rail) | 1.68% | not laid out | 1.57% (worst rail) |
-| workload power (TT) | | 58.8 mW | 57.9 mW | not laid out | 57.8 mW |
-| DRC, LVS, routing | clean | clean | clean | not laid out | clean |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | not laid out | 100% lines and branches |
-| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | not run | **OPEN**, `equiv` on its `tool:` row |
+| SLVT share | at most 28% | 20.2% of 64,659 cells | 20.1% of 64,670 cells | not read | 19.6% of 65,958 cells |
+| ECO size | at most 150 cells added | | 23 added, 12 removed | 150 added, 0 removed | |
+| static IR drop | 2.5% per rail | 1.69% (worst rail) | 1.68% | not read | 1.57% (worst rail) |
+| workload power (TT) | | 58.8 mW | 57.9 mW | not read | 57.8 mW |
+| DRC, LVS, routing | clean | clean | clean | LVS and routing clean, DRC not ended | clean |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | not read | 100% lines and branches |
+| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | **FAIL** (`slack`; `drc` not ended) | **OPEN**, `equiv` on its `tool:` row |
 
 The figures are those of the sign-off runs of run 27, in one folder at the
-flows of commits 41d1594 (base and B) and 55f4cc9 (`eco1`, whose route
-takes the same path at 7e23934). The SLVT share of `eco1` is counted on
+flows of commits 41d1594 (base and B), 55f4cc9 (`eco1`, whose route
+takes the same path at 7e23934) and 7e23934 (`eco2`). `eco2`'s other
+figures were not read, since its run had not ended at this commit. The SLVT share of `eco1` is counted on
 its final netlist as the floorplan check counts the base's. Header interval and latency are the bench's on each
 configuration's own sources. `signoff/pending` holds one row, the `tool:`
 row for B's spare flops in `equiv` (38 of 84 undecided in runs 25, 26
