@@ -208,9 +208,14 @@ same 1,124 markers, then routed the whole block on a new global route
 with 0 markers. Own checks (run by hand beside the sign-off run, as
 ``make eco2-signoff`` runs them one after another): ``XCHECK PASS`` and
 ``MACRO EDGES PASS`` on ``eco2``'s patched sources, ``SCAN PASS``,
-``check_frozen: 0 failed``. The sign-off run (``--record``) failed
-``slack`` and passed its other 25 checks; its ``drc`` check had not ended
-when this record was written.
+``check_frozen: 0 failed``. The sign-off run (``--record``)::
+
+   SIGNOFF FAIL hosho_ipp_eco2 (not signed off): 28 passed; failed: slack; not applicable: lock, antenna, levels, faults, record
+
+with shift setup +152.0 ps, port skew 24.4 ps (``clk_core``) and 34.8 ps
+(``clk_mac``), drop 1.68%, 57.96 mW, 100% of lines and branches, 150
+cells added, 0 removed, 0 moved, and an SLVT share of 20.1% of 64,820
+cells on its final netlist.
 
 It misses setup by 3.2 ps at SS on two endpoints, a FIFO read clock-gate
 enable fed from ``u_ingress/u_desc_queue/read_select[124]``, and hold at

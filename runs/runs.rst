@@ -50,7 +50,7 @@ clock buffer, ECO routes on the kept guides; the base, ``eco1``, ``eco2``
 and B laid out on the grown cores; the base and ``eco1`` signed off,
 ``eco2`` short of hold and setup, B open on its ``equiv`` row).
 Sign-off figures of the last recorded run of each configuration are in
-``signoff.csv``: the base, ``eco1`` and B from run 27, ``eco2`` from run 25 (its run 27 sign-off run had not ended).
+``signoff.csv``, all four from run 27.
 
 .. list-table::
    :header-rows: 1

@@ -50,16 +50,16 @@ hosho_ipp_eco1,wire_length_um,661208
 hosho_ipp_eco2,bench_cycles,3110
 hosho_ipp_eco2,bench_header_interval_cycles,2
 hosho_ipp_eco2,bench_header_latency_cycles,29
-hosho_ipp_eco2,cell_area_um2,10968.4
-hosho_ipp_eco2,core_area_um2,33425.8
+hosho_ipp_eco2,cell_area_um2,10982.7
+hosho_ipp_eco2,core_area_um2,33827.5
 hosho_ipp_eco2,die_area_um2,35285
 hosho_ipp_eco2,excepted_endpoints,1564
 hosho_ipp_eco2,exceptions,16
-hosho_ipp_eco2,hold_slack_ns,0.003709
+hosho_ipp_eco2,hold_slack_ns,-0.011778
 hosho_ipp_eco2,max_delays_ns,1
 hosho_ipp_eco2,period_ns,1
-hosho_ipp_eco2,power_mw,57.9256
-hosho_ipp_eco2,setup_slack_ns,0.004706
+hosho_ipp_eco2,power_mw,57.9562
+hosho_ipp_eco2,setup_slack_ns,-0.003212
 hosho_ipp_eco2,synth_cells,60874
 hosho_ipp_eco2,timed_endpoints,67726
-hosho_ipp_eco2,wire_length_um,665941
+hosho_ipp_eco2,wire_length_um,664819

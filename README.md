@@ -78,9 +78,10 @@ in one folder at `THREADS=8`.
   --given`), with its three repair-buffer pins chosen again by slack
   (7570fce). Its route on the kept guides after a DRT-1231 stop left
   1,124 markers, so the stage now routes the whole block on a new global
-  route in that case (7e23934): 0 markers. Its sign-off run
-  (`--record`) failed `slack` and passed 25 other checks; its `drc` check
-  had not ended at this commit. Setup -3.2 ps at SS on 2 endpoints (a FIFO read
+  route in that case (7e23934): 0 markers. Its sign-off run gave
+  `SIGNOFF FAIL hosho_ipp_eco2 (not signed off): 28 passed; failed:
+  slack; not applicable: lock, antenna, levels, faults, record`: setup
+  -3.2 ps at SS on 2 endpoints (a FIFO read
   clock-gate enable from the descriptor queue's read registers), and
   hold -11.8 ps at FF on 10 endpoints, five of them the new outer-tag
   flops `tag_c_n` of all three lanes (-4.7 to -11.8 ps; the patch's four
@@ -109,25 +110,24 @@ in one folder at `THREADS=8`.
 | core clock | 1.0 GHz at SS, 5% OCV | setup +6.9 ps | setup +2.4 ps | **-3.2 ps, miss** | setup +15.9 ps |
 | MAC clock | 781.25 MHz | met | met | met | met |
 | hold | 0 at SS, TT and FF, both modes | +4.0 ps at FF | +4.0 ps at FF | **-11.8 ps at FF, miss** | +4.3 ps at FF |
-| port skew | 5% of the period at port registers | 24.6 ps `clk_core`, 30.0 ps `clk_mac` | 24.4 ps `clk_core`, 29.2 ps `clk_mac` | not read | 22.2 ps `clk_core`, 47.0 ps `clk_mac` |
-| scan shift | 100 MHz | setup +186.6 ps | setup +178.2 ps | not read | setup +158.7 ps |
+| port skew | 5% of the period at port registers | 24.6 ps `clk_core`, 30.0 ps `clk_mac` | 24.4 ps `clk_core`, 29.2 ps `clk_mac` | 24.4 ps `clk_core`, 34.8 ps `clk_mac` | 22.2 ps `clk_core`, 47.0 ps `clk_mac` |
+| scan shift | 100 MHz | setup +186.6 ps | setup +178.2 ps | setup +152.0 ps | setup +158.7 ps |
 | header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 | 2.00 |
 | header latency | at most 32 cycles | 29 | 29 | 29 | 29 |
 | utilization at floorplan | 46% (B: its derivation, 54.04%) | 46.00% | (base's) | (base's) | 54.05% |
 | aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.399, 35,285 um2 | same | same | 1.398, 29,949.4 um2 |
-| SLVT share | at most 28% | 20.2% of 64,659 cells | 20.1% of 64,670 cells | not read | 19.6% of 65,958 cells |
+| SLVT share | at most 28% | 20.2% of 64,659 cells | 20.1% of 64,670 cells | 20.1% of 64,820 cells | 19.6% of 65,958 cells |
 | ECO size | at most 150 cells added | | 23 added, 12 removed | 150 added, 0 removed | |
-| static IR drop | 2.5% per rail | 1.69% (worst rail) | 1.68% | not read | 1.57% (worst rail) |
-| workload power (TT) | | 58.8 mW | 57.9 mW | not read | 57.8 mW |
-| DRC, LVS, routing | clean | clean | clean | LVS and routing clean, DRC not ended | clean |
-| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | not read | 100% lines and branches |
-| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | **FAIL** (`slack`; `drc` not ended) | **OPEN**, `equiv` on its `tool:` row |
+| static IR drop | 2.5% per rail | 1.69% (worst rail) | 1.68% | 1.68% | 1.57% (worst rail) |
+| workload power (TT) | | 58.8 mW | 57.9 mW | 58.0 mW | 57.8 mW |
+| DRC, LVS, routing | clean | clean | clean | clean | clean |
+| coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | 100% lines and branches | 100% lines and branches |
+| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | **FAIL** (`slack`) | **OPEN**, `equiv` on its `tool:` row |
 
 The figures are those of the sign-off runs of run 27, in one folder at the
 flows of commits 41d1594 (base and B), 55f4cc9 (`eco1`, whose route
-takes the same path at 7e23934) and 7e23934 (`eco2`). `eco2`'s other
-figures were not read, since its run had not ended at this commit. The SLVT share of `eco1` is counted on
-its final netlist as the floorplan check counts the base's. Header interval and latency are the bench's on each
+takes the same path at 7e23934) and 7e23934 (`eco2`). The SLVT share of `eco1` and `eco2` is counted on
+their final netlists as the floorplan check counts the base's. Header interval and latency are the bench's on each
 configuration's own sources. `signoff/pending` holds one row, the `tool:`
 row for B's spare flops in `equiv` (38 of 84 undecided in runs 25, 26
 and 27; each has D tied low and its output on scan inputs only, which
