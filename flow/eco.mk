@@ -123,7 +123,7 @@ $$(ECO_BUILD_$(1))/eco_patch.tcl: $$(ECO_BUILD_$(1))/frozen.json $$(ECO_BUILD_$(
 	mv $$@.new $$@
 
 # ROUTED DATABASE
-$$(ECO_BUILD_$(1))/5_2_eco.odb: $$(ECO_BUILD_$(1))/eco_patch.tcl $$(ECO_FROM_$(1))/5_2_eco.odb \
+$$(ECO_BUILD_$(1))/5_2_route.odb: $$(ECO_BUILD_$(1))/eco_patch.tcl $$(ECO_FROM_$(1))/5_2_eco.odb \
 		flow/scripts/eco_apply.tcl $$(PNR_COMMON)
 	cp $$(ECO_FROM_$(1))/power_sources.toml $$(ECO_BUILD_$(1))/power_sources.toml
 	ECO_START=$$(ECO_FROM_$(1))/5_2_eco.odb \
@@ -132,6 +132,17 @@ $$(ECO_BUILD_$(1))/5_2_eco.odb: $$(ECO_BUILD_$(1))/eco_patch.tcl $$(ECO_FROM_$(1
 	ECO_CHAINS=$$(ECO_FROM_$(1))/scan_chains_tree.tsv \
 	ECO_THREADS=$$(THREADS) \
 	$$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_eco.log flow/scripts/eco_apply.tcl
+
+# FLAVOUR SWAPS
+# The routed database is extracted in a session of its own, and logic
+# cells and flops on paths left below the margins take another flavour
+# of their own type, which changes no wire.
+$$(ECO_BUILD_$(1))/5_2_eco.odb: $$(ECO_BUILD_$(1))/5_2_route.odb flow/scripts/eco_extract.tcl flow/scripts/eco_vt.tcl \
+		$$(PNR_COMMON)
+	PNR_ECO_FROM=5_2_route $$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_extract.log \
+		flow/scripts/eco_extract.tcl
+	PNR_ECO_FROM=5_2_route PNR_ECO_TO=5_2_eco $$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_vt.log \
+		flow/scripts/eco_vt.tcl
 
 # FINISH AND GDS
 # The base rules run on the revision's folder. Its ECO database is taken

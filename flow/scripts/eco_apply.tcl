@@ -669,7 +669,7 @@ check_antennas -report_file $build/5_2_eco_antennas.rpt
 
 set markers [route_markers]
 
-write_stage 5_2_eco
+write_stage 5_2_route
 
 puts "eco: instances added [llength $new_insts], removed [llength $removed], resized $resized, moved $moved"
 puts "eco: nets rerouted $rerouted"
