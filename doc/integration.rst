@@ -83,7 +83,12 @@ These come from the sign-off run on the final layout of the base revision
 in run 27. The port budgets count from these arrivals, so the top balances
 its own registers that talk to the block against them. The registers at
 the ports arrive within 25 ps (``clk_core``) and 30 ps (``clk_mac``) of
-them at SS.
+them at SS. ``eco1``'s means are within 1 ps of the base's. ``eco2``'s
+ECO route laid every net of the block again, and its means are 387, 280
+and 219 ps on ``clk_core`` and 385, 281 and 224 ps on ``clk_mac`` at SS,
+TT and FF (sign-off, run 28), with its registers at the ports within 24
+and 35 ps of them at SS; a top that takes ``eco2`` balances against
+these.
 
 Scan chains
 -----------
@@ -121,9 +126,10 @@ and must be budgeted at the top. The SRAM power assumed is 2.0 mW per
 64x256 macro and 1.2 mW per 64x64 macro, on top of the Liberty's charge
 for each clock edge. On the line-rate workload the block draws 58.8 mW at
 TT, and the worst static drop is 1.69% on VDD and 1.68% on VSS (sign-off,
-run 27, with 81 VDD and 60 VSS feed points). The core of run 26 sits
-0.54 um further west than before, and with it the M9 straps, so six VSS
-feed points of the earlier 66 fall off the straps under their pads.
+run 27, with 81 VDD and 60 VSS feed points). The M9 straps are placed
+from the core's edge and the bumps from the die's, so six of the 66 VSS
+points that the pads would give fall beside the straps and are left
+out.
 
 Configuration packets
 ---------------------
@@ -164,9 +170,9 @@ starts from. Their timing budgets are the same.
        outer VLAN tag's PCP as its priority
      - 150 cells added (48 of them scan flops on existing clock-gate
        leaves and chains, 4 of them hold buffers), none removed (runs 25
-       and 27)
-     - run 25 on the floorplan before; in the grown core (run 27) it
-       misses hold at FF by up to 11.8 ps and setup at SS by 3.2 ps
+       and 27); 17 cells of the new layout take another threshold-voltage
+       flavour of their own type (run 28)
+     - run 28
 
 The ECO revisions' patched specification is in ``eco/``. In ``eco2`` the
 scan chains hold 16,084 flops instead of 16,036, and the chain table of

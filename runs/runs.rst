@@ -48,9 +48,12 @@ the driver swap; the base's hold 12.7 ps short at one FIFO macro),
 `27 <27_port_registers.rst>`_ (late port registers hung on their own
 clock buffer, ECO routes on the kept guides; the base, ``eco1``, ``eco2``
 and B laid out on the grown cores; the base and ``eco1`` signed off,
-``eco2`` short of hold and setup, B open on its ``equiv`` row).
+``eco2`` short of hold and setup, B open on its ``equiv`` row),
+`28 <28_flavour_swaps.rst>`_ (flavour swaps after the ECO route;
+``eco2`` signed off on run 27's layout with 17 cells swapped).
 Sign-off figures of the last recorded run of each configuration are in
-``signoff.csv``, all four from run 27.
+``signoff.csv``: the base, ``eco1`` and B from run 27, ``eco2`` from
+run 28.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +310,12 @@ Sign-off figures of the last recorded run of each configuration are in
      - 0
      - 0
      - port skew 24.6 ps (base, run 26: 63.8); eco1 23 cells added, eco2 150
+   * - `28 <28_flavour_swaps.rst>`_
+     - fbc3c89
+     - run 27's folder: eco2 PASS; eco1 unchanged (no swap); B's ``equiv`` row tried again, still open
+     - eco2 +5.9
+     - 0
+     - eco2 +2.0 at FF
+     - 0
+     - 0
+     - eco2: 150 cells added, 17 swapped in flavour

@@ -55,11 +55,11 @@ hosho_ipp_eco2,core_area_um2,33827.5
 hosho_ipp_eco2,die_area_um2,35285
 hosho_ipp_eco2,excepted_endpoints,1564
 hosho_ipp_eco2,exceptions,16
-hosho_ipp_eco2,hold_slack_ns,-0.011778
+hosho_ipp_eco2,hold_slack_ns,0.002031
 hosho_ipp_eco2,max_delays_ns,1
 hosho_ipp_eco2,period_ns,1
-hosho_ipp_eco2,power_mw,57.9562
-hosho_ipp_eco2,setup_slack_ns,-0.003212
+hosho_ipp_eco2,power_mw,57.9543
+hosho_ipp_eco2,setup_slack_ns,0.005901
 hosho_ipp_eco2,synth_cells,60874
 hosho_ipp_eco2,timed_endpoints,67726
 hosho_ipp_eco2,wire_length_um,664819

@@ -20,7 +20,7 @@ is the global-route congestion map of the same layout (run 26, whose
 stages up to detailed routing run 27 kept). Both are written by the flow
 (`save_image` in `finish.tcl` and `route.tcl`) and scaled to 640 pixels
 with ImageMagick's `convert`. `doc/images/eco2_cells.png` shows the final
-`eco2` database of run 27 with its 150 new instances highlighted (`make
+`eco2` database of run 28 with its 150 new instances highlighted (`make
 eco2-picture`, scaled to 800 pixels).
 
 ![Stepping B, routed](doc/images/b_routed.png)
@@ -51,7 +51,11 @@ repair followed by a route of every net on the kept global-route guides,
 with the registers at ports that the tree clocks late hung on a buffer of
 their own), and laid `eco1` and `eco2` out on the new base with the ECO
 stage of commit 55f4cc9 and `eco2`'s written patch of commit 7570fce, all
-in one folder at `THREADS=8`.
+in one folder at `THREADS=8`. Run 28 (`runs/28_flavour_swaps.rst`) added
+a stage after the ECO route that only changes the threshold-voltage
+flavour of cells on paths below 2 ps of setup or hold (`eco_vt.tcl`,
+fbc3c89), and ran it in the same folder on run 27's routed `eco1` and
+`eco2` databases.
 
 * The base is **signed off**: `SIGNOFF PASS hosho_ipp: 29 passed; not
   applicable: lock, frozen, antenna, levels, faults` with `--release`
@@ -72,25 +76,22 @@ in one folder at `THREADS=8`.
   57.9 mW, 100% of lines and branches. Own checks on its patched sources
   and final database: `XCHECK PASS`, `MACRO EDGES PASS`, `SCAN PASS`,
   `check_frozen: 0 failed`.
-* `eco2` is laid out on the new base and **not signed off**. Its
-  written patch (150 cells, 48 of them scan flops, at its limit of 150)
-  was carried over to the new `eco1` netlist and proved (`eco_diff.py
-  --given`), with its three repair-buffer pins chosen again by slack
-  (7570fce). Its route on the kept guides after a DRT-1231 stop left
-  1,124 markers, so the stage now routes the whole block on a new global
-  route in that case (7e23934): 0 markers. Its sign-off run gave
-  `SIGNOFF FAIL hosho_ipp_eco2 (not signed off): 28 passed; failed:
-  slack; not applicable: lock, antenna, levels, faults, record`: setup
-  -3.2 ps at SS on 2 endpoints (a FIFO read
-  clock-gate enable from the descriptor queue's read registers), and
-  hold -11.8 ps at FF on 10 endpoints, five of them the new outer-tag
-  flops `tag_c_n` of all three lanes (-4.7 to -11.8 ps; the patch's four
-  hold buffers sit where run 25's layout missed hold, on lane 0), the
-  others descriptor-queue registers after the new global route (up to
-  -3.6 ps). A hold buffer more would break the 150-cell limit, and a
-  timing ECO pass adds cells. Own checks on its patched sources and final
-  database: `XCHECK PASS`, `MACRO EDGES PASS`, `SCAN PASS`,
-  `check_frozen: 0 failed`. 150 cells added, none removed or moved.
+* `eco2` is **signed off** on the new base: `SIGNOFF PASS
+  hosho_ipp_eco2: 29 passed; not applicable: lock, antenna, levels,
+  faults, record` (run 28). Its written patch (150 cells, 48 of them
+  scan flops, at its limit of 150) was carried over to the new `eco1`
+  netlist and proved (`eco_diff.py --given`), with its three
+  repair-buffer pins chosen again by slack (7570fce). Its route on the
+  kept guides after a DRT-1231 stop left 1,124 markers, so the stage
+  routes the whole block on a new global route in that case (7e23934):
+  0 markers. That layout missed setup by 3.2 ps and hold by 11.8 ps
+  (run 27); the flavour stage then swapped 17 cells (seven frozen gates
+  before the new outer-tag flops and eight flops to RVT, one buffer to
+  RVT, the read-gate enable's last buffer to SLVT). Setup +5.9 ps at SS,
+  hold +2.0 ps at FF, drop 1.68%, 58.0 mW; 150 cells added, none removed
+  or moved, 17 resized. Own checks on its patched sources and final
+  database: `XCHECK PASS` (run 27, same sources), `MACRO EDGES PASS`,
+  `SCAN PASS`, `check_frozen: 0 failed`.
 * Stepping B is **not signed off**, and only its `tool:` row stands
   open: `SIGNOFF OPEN hosho_ipp_b (not signed off): 27 passed; open:
   equiv; not applicable: lock, frozen, antenna, levels, faults, record`.
@@ -100,33 +101,36 @@ in one folder at `THREADS=8`.
   `XCHECK PASS` stands from run 26. `equiv` leaves 38 of its 84 spare
   scan flops undecided, since the synthesized netlist cannot hold them
   (`signoff/pending`); tried again with signoff 1.6d, it gave the same.
-* Open: `eco2`'s hold and setup misses, B's `equiv` (`tool:` row), one
-  `make signoff` to the end on these sources, and a release of all four.
+* Open: B's `equiv` (`tool:` row), one `make signoff` to the end on
+  these sources, and a release of all four.
   `make handoff` (base, `eco1`, `eco2`) and `make b-handoff` wrote the
   views of run 27 in its folder and passed their 16 mode SDC checks.
 
 | Target | Goal | Base | `eco1` | `eco2` | B |
 |---|---|---|---|---|---|
-| core clock | 1.0 GHz at SS, 5% OCV | setup +6.9 ps | setup +2.4 ps | **-3.2 ps, miss** | setup +15.9 ps |
+| core clock | 1.0 GHz at SS, 5% OCV | setup +6.9 ps | setup +2.4 ps | setup +5.9 ps | setup +15.9 ps |
 | MAC clock | 781.25 MHz | met | met | met | met |
-| hold | 0 at SS, TT and FF, both modes | +4.0 ps at FF | +4.0 ps at FF | **-11.8 ps at FF, miss** | +4.3 ps at FF |
+| hold | 0 at SS, TT and FF, both modes | +4.0 ps at FF | +4.0 ps at FF | +2.0 ps at FF | +4.3 ps at FF |
 | port skew | 5% of the period at port registers | 24.6 ps `clk_core`, 30.0 ps `clk_mac` | 24.4 ps `clk_core`, 29.2 ps `clk_mac` | 24.4 ps `clk_core`, 34.8 ps `clk_mac` | 22.2 ps `clk_core`, 47.0 ps `clk_mac` |
-| scan shift | 100 MHz | setup +186.6 ps | setup +178.2 ps | setup +152.0 ps | setup +158.7 ps |
+| scan shift | 100 MHz | setup +186.6 ps | setup +178.2 ps | setup +161.5 ps | setup +158.7 ps |
 | header interval (backlog) | at most 2.2 cycles | 2.00 | 2.00 | 2.00 | 2.00 |
 | header latency | at most 32 cycles | 29 | 29 | 29 | 29 |
 | utilization at floorplan | 46% (B: its derivation, 54.04%) | 46.00% | (base's) | (base's) | 54.05% |
 | aspect, die area | 1.4:1, at most 35,300 um2 (B: 30,000) | 1.399, 35,285 um2 | same | same | 1.398, 29,949.4 um2 |
 | SLVT share | at most 28% | 20.2% of 64,659 cells | 20.1% of 64,670 cells | 20.1% of 64,820 cells | 19.6% of 65,958 cells |
-| ECO size | at most 150 cells added | | 23 added, 12 removed | 150 added, 0 removed | |
+| ECO size | at most 150 cells added | | 23 added, 12 removed | 150 added, 0 removed, 17 swapped in flavour | |
 | static IR drop | 2.5% per rail | 1.69% (worst rail) | 1.68% | 1.68% | 1.57% (worst rail) |
 | workload power (TT) | | 58.8 mW | 57.9 mW | 58.0 mW | 57.8 mW |
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
 | coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | 100% lines and branches | 100% lines and branches |
-| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | **FAIL** (`slack`) | **OPEN**, `equiv` on its `tool:` row |
+| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | **PASS** | **OPEN**, `equiv` on its `tool:` row |
 
-The figures are those of the sign-off runs of run 27, in one folder at the
-flows of commits 41d1594 (base and B), 55f4cc9 (`eco1`, whose route
-takes the same path at 7e23934) and 7e23934 (`eco2`). The SLVT share of `eco1` and `eco2` is counted on
+The figures are those of the sign-off runs of run 27 (base, `eco1`, B)
+and run 28 (`eco2`), in one folder at the flows of commits 41d1594 (base
+and B), 55f4cc9 (`eco1`, whose route takes the same path at 7e23934; its
+database is unchanged by the flavour stage of fbc3c89, which swapped
+nothing there) and fbc3c89 (`eco2`, whose route is run 27's at
+7e23934). The SLVT share of `eco1` and `eco2` is counted on
 their final netlists as the floorplan check counts the base's. Header interval and latency are the bench's on each
 configuration's own sources. `signoff/pending` holds one row, the `tool:`
 row for B's spare flops in `equiv` (38 of 84 undecided in runs 25, 26
@@ -239,7 +243,7 @@ on commit 7e23934 (run 27's ECO stages) in 20 minutes 55 seconds beside
 | `make tree cts` | clock tree, scan order on the tree, post-tree repair |
 | `make grt route eco-timing` | global route with repair, detailed route, timing ECO |
 | `make finish gds` | fill, final database, SPEF, reports, GDS |
-| `make eco1`, `make eco2` | an ECO revision: patched sources, their synthesis, the netlist patch on the routed database, fill and GDS |
+| `make eco1`, `make eco2` | an ECO revision: patched sources, their synthesis, the netlist patch on the routed database and its route (`5_2_route.odb`), flavour swaps on paths below 2 ps (`5_2_eco.odb`), fill and GDS |
 | `make eco1-signoff`, `make eco2-signoff` | four-state check and macro edge count on the revision's patched sources, scan shift simulation, frozen check and sign-off of a revision |
 | `make eco2-picture` | the revision's final database with its new cells highlighted |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, mode SDCs and chain table of every revision. Each mode SDC is written by OpenSTA from the revision's final database with literal values, sources no other file, and is read back alone with the delivered netlist as a check |
@@ -396,10 +400,10 @@ These were found by tests, by probes or by reasoning, and stay open:
   the core reset's fan-out); a reset distribution that would close it was
   not tried.
 
-* Setup at SS is met by only 6.3 ps in the base revision (run 10). The
-  worst path ends on the enable of a FIFO read clock gate, whose ICGx8DC
-  asks 106 ps of setup, and the core port skew is 48.3 ps against its
-  50 ps limit.
+* The margins are thin: setup at SS is met by 6.9 ps in the base, 2.4
+  ps in `eco1` and 5.9 ps in `eco2`, and hold at FF by 4.0, 4.0 and 2.0
+  ps (sign-off, runs 27 and 28). The worst setup path ends on the enable
+  of a FIFO read clock gate, whose ICGx8DC asks 82 ps of setup at SS.
 * The header FIFO macro's `wmask_in` polarity is not stated in its views.
   We drive it high as a write enable for every bit, and our model assumes
   the same, so the bench cannot catch the opposite polarity.
@@ -457,13 +461,22 @@ These were found by tests, by probes or by reasoning, and stay open:
   stage's rules and on the scan shift simulation of each revision.
 * The ECO stage sizes its cells on placement parasitics and gives a cell
   that takes over a net of more than eight loads twice the smallest drive.
-  It has no timing repair after its route and no hold repair at all. The
-  four hold buffers of `eco2` are written into its patch netlist, two of
-  them in series, after the first layout of the patch on the mended base
-  missed hold at FF by 16.5 and 7.3 ps on two new lane 0 flops (run 25).
-  The patch holds 150 instances, the limit, so a further hold buffer has
-  to replace one of them; lane 2's `tag_c_n[2]` and lane 0's `tag_c_n[1]`
-  had 7.3 and 8.8 ps of hold in that first layout, without buffers.
+  It has no timing repair after its route that adds or moves a cell; the
+  flavour stage after it (`eco_vt.tcl`) only swaps the threshold-voltage
+  flavour of cells already there, so a miss that no flavour mends stays.
+  The four hold buffers of `eco2` are written into its patch netlist, two
+  of them in series, where the first layout of the patch on the mended
+  base missed hold at FF (run 25). On the grown core (run 27) the new
+  outer-tag flops of the other inputs missed hold by up to 11.8 ps, and
+  the flavour stage mended them by making their frozen gates and five
+  window flops RVT, which leaves 2.1 to 5.2 ps at FF. The patch holds
+  150 instances, the limit, so a further hold cell has to replace one of
+  them.
+* The flavour stage judges on the flow's own extraction, which gave
+  sign-off's worst slacks of `eco2` to 0.01 ps in run 28. It swaps the
+  flavour of flops too; sign-off's frozen check takes a flop's flavour
+  as outside the clock tree (a scratch database with one swapped window
+  flop passed it, run 28).
 * The core's M9 straps are placed from the core's edge and the bumps from
   the die's, so growing the core moved the straps against the bumps and
   six VSS feed points of each design fell off their straps (run 26).
