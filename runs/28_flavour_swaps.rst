@@ -128,6 +128,14 @@ clock tree and M8/M9 unchanged. The SLVT share, counted on the final
 netlist as the floorplan check counts the base, is 20.1% of 64,820
 cells. The record run wrote the new figures to ``runs/signoff.csv``.
 
+With ``--release`` (``--out build/signoff_release/hosho_ipp_eco2``)::
+
+   SIGNOFF PASS hosho_ipp_eco2: 30 passed; not applicable: lock, antenna, levels, faults
+
+``make eco2-handoff`` then wrote ``eco2``'s views from the new final
+database, and its four mode SDC checks passed (``SDC CHECK PASS`` for
+``func`` and ``shift`` at SS and FF).
+
 Stepping B
 ----------
 

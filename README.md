@@ -78,16 +78,15 @@ fbc3c89), and ran it in the same folder on run 27's routed `eco1` and
   `check_frozen: 0 failed`.
 * `eco2` is **signed off** on the new base: `SIGNOFF PASS
   hosho_ipp_eco2: 29 passed; not applicable: lock, antenna, levels,
-  faults, record` (run 28). Its written patch (150 cells, 48 of them
+  faults, record`, and `SIGNOFF PASS hosho_ipp_eco2: 30 passed` with
+  `--release` (run 28). Its written patch (150 cells, 48 of them
   scan flops, at its limit of 150) was carried over to the new `eco1`
   netlist and proved (`eco_diff.py --given`), with its three
-  repair-buffer pins chosen again by slack (7570fce). Its route on the
-  kept guides after a DRT-1231 stop left 1,124 markers, so the stage
-  routes the whole block on a new global route in that case (7e23934):
-  0 markers. That layout missed setup by 3.2 ps and hold by 11.8 ps
-  (run 27); the flavour stage then swapped 17 cells (seven frozen gates
+  repair-buffer pins chosen again by slack (7570fce). Its layout is
+  routed on a new global route of the whole block (7e23934, run 27),
+  and the flavour stage swapped 17 cells of it: seven frozen gates
   before the new outer-tag flops and eight flops to RVT, one buffer to
-  RVT, the read-gate enable's last buffer to SLVT). Setup +5.9 ps at SS,
+  RVT, the FIFO read-gate enable's last buffer to SLVT. Setup +5.9 ps at SS,
   hold +2.0 ps at FF, drop 1.68%, 58.0 mW; 150 cells added, none removed
   or moved, 17 resized. Own checks on its patched sources and final
   database: `XCHECK PASS` (run 27, same sources), `MACRO EDGES PASS`,
@@ -100,11 +99,14 @@ fbc3c89), and ran it in the same folder on run 27's routed `eco1` and
   on 16 chains of 1,003 to 1,027 flops, floorplan check 0 failed;
   `XCHECK PASS` stands from run 26. `equiv` leaves 38 of its 84 spare
   scan flops undecided, since the synthesized netlist cannot hold them
-  (`signoff/pending`); tried again with signoff 1.6d, it gave the same.
+  (`signoff/pending`); tried again with signoff 1.6d in runs 27 and 28,
+  it gave the same.
 * Open: B's `equiv` (`tool:` row), one `make signoff` to the end on
   these sources, and a release of all four.
   `make handoff` (base, `eco1`, `eco2`) and `make b-handoff` wrote the
-  views of run 27 in its folder and passed their 16 mode SDC checks.
+  views of run 27 in its folder and passed their 16 mode SDC checks;
+  `make eco2-handoff` wrote `eco2`'s views again in run 28 and passed
+  its 4.
 
 | Target | Goal | Base | `eco1` | `eco2` | B |
 |---|---|---|---|---|---|
@@ -123,7 +125,7 @@ fbc3c89), and ran it in the same folder on run 27's routed `eco1` and
 | workload power (TT) | | 58.8 mW | 57.9 mW | 58.0 mW | 57.8 mW |
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
 | coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | 100% lines and branches | 100% lines and branches | 100% lines and branches |
-| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | **PASS** | **OPEN**, `equiv` on its `tool:` row |
+| sign-off verdict | `SIGNOFF PASS` | **PASS** (also `--release`) | **PASS** (also `--release`) | **PASS** (also `--release`) | **OPEN**, `equiv` on its `tool:` row |
 
 The figures are those of the sign-off runs of run 27 (base, `eco1`, B)
 and run 28 (`eco2`), in one folder at the flows of commits 41d1594 (base
@@ -161,12 +163,12 @@ and power at the workload); utilization after routing is sign-off's.
 
 ## Release
 
-In run 27's folder the base and `eco1` of the grown cores pass the
-release bars: `signoff run --release` gave `SIGNOFF PASS hosho_ipp: 29
-passed` and `SIGNOFF PASS hosho_ipp_eco1: 30 passed` (`lock` had no
-lock folder to compare against there and is not applicable). `eco2` was
-not run with `--release`, and B cannot pass the bars with its open row,
-so no new release is cut.
+In run 27's folder the base, `eco1` and `eco2` of the grown cores pass
+the release bars: `signoff run --release` gave `SIGNOFF PASS hosho_ipp:
+29 passed` and `SIGNOFF PASS hosho_ipp_eco1: 30 passed` (run 27) and
+`SIGNOFF PASS hosho_ipp_eco2: 30 passed` (run 28); `lock` had no lock
+folder to compare against there and is not applicable. B cannot pass the
+bars with its open row, so no new release is cut.
 
 Release 1.2, before the capture and dispatch mends, holds the base, `eco1`
 and `eco2` of release 1.1, whose DEF and netlists `make signoff` rebuilt
@@ -466,10 +468,10 @@ These were found by tests, by probes or by reasoning, and stay open:
   flavour of cells already there, so a miss that no flavour mends stays.
   The four hold buffers of `eco2` are written into its patch netlist, two
   of them in series, where the first layout of the patch on the mended
-  base missed hold at FF (run 25). On the grown core (run 27) the new
-  outer-tag flops of the other inputs missed hold by up to 11.8 ps, and
-  the flavour stage mended them by making their frozen gates and five
-  window flops RVT, which leaves 2.1 to 5.2 ps at FF. The patch holds
+  base missed hold at FF (run 25). The other outer-tag inputs of the
+  grown core's layout hold only because the flavour stage made their
+  frozen gates and five window flops RVT, which leaves 2.1 to 5.2 ps at
+  FF. The patch holds
   150 instances, the limit, so a further hold cell has to replace one of
   them.
 * The flavour stage judges on the flow's own extraction, which gave
