@@ -136,6 +136,20 @@ With ``--release`` (``--out build/signoff_release/hosho_ipp_eco2``)::
 database, and its four mode SDC checks passed (``SDC CHECK PASS`` for
 ``func`` and ``shift`` at SS and FF).
 
+Rebuild of eco2
+---------------
+
+To check that the committed flow gives this database from ``eco1``'s,
+run 28's ``eco2`` folder was moved aside and ``make THREADS=8 eco2 -o
+build/hosho_ipp_eco1/5_2_route.odb`` rebuilt it in the same folder
+(patched sources, synthesis, patch, ECO stage, flavour stage, finish and
+GDS; about 1 hour 40 minutes, 84 of them in the ECO stage, beside CI).
+The ECO stage took the same path (DRT-1231, 1,124 markers on the kept
+guides, a new global route, 0 markers), and ``eco_patch.tcl``,
+``5_2_route.odb``, ``5_2_eco.odb``, ``6_final.odb``, ``6_final.def`` and
+``6_final.v`` came out byte for byte as before; the GDS was not compared
+byte for byte.
+
 Stepping B
 ----------
 

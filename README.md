@@ -90,7 +90,9 @@ fbc3c89), and ran it in the same folder on run 27's routed `eco1` and
   hold +2.0 ps at FF, drop 1.68%, 58.0 mW; 150 cells added, none removed
   or moved, 17 resized. Own checks on its patched sources and final
   database: `XCHECK PASS` (run 27, same sources), `MACRO EDGES PASS`,
-  `SCAN PASS`, `check_frozen: 0 failed`.
+  `SCAN PASS`, `check_frozen: 0 failed`. `make eco2` rebuilt its
+  patch, routed database, final database, DEF and netlist byte for byte
+  from `eco1`'s database in the same folder (run 28).
 * Stepping B is **not signed off**, and only its `tool:` row stands
   open: `SIGNOFF OPEN hosho_ipp_b (not signed off): 27 passed; open:
   equiv; not applicable: lock, frozen, antenna, levels, faults, record`.
@@ -236,7 +238,9 @@ on commit e89ff6c in 25 minutes 14 seconds beside run 25's B timing ECO
 and sign-off run, and on commit bee8a10 (run 26's floorplan stages and
 check) in 11 minutes 26 seconds with the machine nearly to itself, and
 on commit 7e23934 (run 27's ECO stages) in 20 minutes 55 seconds beside
-`eco2`'s ECO stage and `eco1`'s `--release` run. Other targets:
+`eco2`'s ECO stage and `eco1`'s `--release` run, and on commit 678ff20
+(run 28) in 15 minutes 58 seconds beside a rebuild of `eco2`. Other
+targets:
 
 | Target | Does |
 |---|---|
