@@ -9,6 +9,10 @@ export TMPDIR ?= /tmp
 DESIGN := hosho_ipp
 CONFIG := signoff/$(DESIGN).toml
 BUILD := build/$(DESIGN)
+# THREADS is ABC's and the patch solver's job count and OpenROAD's count
+# while it loads. Every OpenROAD stage that places, repairs or routes sets
+# its own count, since the router gives another layout at another count,
+# so the layout does not depend on THREADS.
 THREADS ?= 4
 # Sign-off runs go side by side in the last step of make signoff, so each
 # keeps to four jobs whatever the flow's thread count.

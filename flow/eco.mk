@@ -130,7 +130,6 @@ $$(ECO_BUILD_$(1))/5_2_route.odb: $$(ECO_BUILD_$(1))/eco_patch.tcl $$(ECO_FROM_$
 	ECO_PATCH=$$(ECO_BUILD_$(1))/eco_patch.tcl \
 	ECO_PREFIX=$(1) \
 	ECO_CHAINS=$$(ECO_FROM_$(1))/scan_chains_tree.tsv \
-	ECO_THREADS=$$(THREADS) \
 	$$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_eco.log flow/scripts/eco_apply.tcl
 
 # FLAVOUR SWAPS
