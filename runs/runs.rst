@@ -50,10 +50,14 @@ clock buffer, ECO routes on the kept guides; the base, ``eco1``, ``eco2``
 and B laid out on the grown cores; the base and ``eco1`` signed off,
 ``eco2`` short of hold and setup, B open on its ``equiv`` row),
 `28 <28_flavour_swaps.rst>`_ (flavour swaps after the ECO route;
-``eco2`` signed off on run 27's layout with 17 cells swapped).
+``eco2`` signed off on run 27's layout with 17 cells swapped),
+`29 <29_clean_threads.rst>`_ (clean builds at ``THREADS=4`` and 8; the
+ECO route's thread count pinned; the base, ``eco1`` and ``eco2`` built
+and signed off again from empty folders).
 Sign-off figures of the last recorded run of each configuration are in
 ``signoff.csv``: the base, ``eco1`` and B from run 27, ``eco2`` from
-run 28.
+run 28 (run 29 gave the base, ``eco1`` and ``eco2`` the same figures
+without recording them).
 
 .. list-table::
    :header-rows: 1
@@ -319,3 +323,12 @@ run 28.
      - 0
      - 0
      - eco2: 150 cells added, 17 swapped in flavour
+   * - `29 <29_clean_threads.rst>`_
+     - 7ec08f4
+     - fresh clones, empty folders: base, eco1 and eco2 to GDS and SIGNOFF PASS; eco1 also at ``THREADS=4`` (byte for byte the same)
+     - base +6.9, eco1 +2.4, eco2 +5.9
+     - 0
+     - base +4.0, eco1 +4.0, eco2 +2.0 at FF
+     - 0
+     - 0
+     - as runs 27 and 28

@@ -57,6 +57,16 @@ flavour of cells on paths below 2 ps of setup or hold (`eco_vt.tcl`,
 fbc3c89), and ran it in the same folder on run 27's routed `eco1` and
 `eco2` databases.
 
+Run 29 (`runs/29_clean_threads.rst`) built the base, `eco1` and `eco2`
+again from empty folders on a fresh machine. Every OpenROAD stage now
+sets its own thread count (the ECO stage's route since 7ec08f4, at the 8
+threads its revisions were signed off at), so `THREADS` changes no
+layout: synthesis and the base through detailed routing came out byte
+for byte the same at `THREADS=4` and 8, and `eco1` at `THREADS=4` on the
+pinned stage byte for byte as at 8. The sign-off runs of run 29 gave the
+base and `eco1` every figure of run 27 again, and `eco2` every figure
+of run 28.
+
 * The base is **signed off**: `SIGNOFF PASS hosho_ipp: 29 passed; not
   applicable: lock, frozen, antenna, levels, faults` with `--release`
   (the first run, with `--record`, failed only on the two rows of
@@ -134,7 +144,8 @@ and run 28 (`eco2`), in one folder at the flows of commits 41d1594 (base
 and B), 55f4cc9 (`eco1`, whose route takes the same path at 7e23934; its
 database is unchanged by the flavour stage of fbc3c89, which swapped
 nothing there) and fbc3c89 (`eco2`, whose route is run 27's at
-7e23934). The SLVT share of `eco1` and `eco2` is counted on
+7e23934). Run 29's clean builds of the base, `eco1` and `eco2` at
+7ec08f4's flow gave every one of these figures again. The SLVT share of `eco1` and `eco2` is counted on
 their final netlists as the floorplan check counts the base's. Header interval and latency are the bench's on each
 configuration's own sources. `signoff/pending` holds one row, the `tool:`
 row for B's spare flops in `equiv` (38 of 84 undecided in runs 25, 26
@@ -313,6 +324,17 @@ of 14 to 21 minutes) and 1 hour 31 minutes in B (33 minutes a route),
 side by side; the base's sign-off run took 31 minutes and its `--release`
 run 35 minutes, beside other runs.
 
+Run 29 built the base from an empty `build/` at `THREADS=8` on a fresh
+machine (the base's stages run at their own thread counts whatever
+`THREADS` is): synthesis in 2 minutes, placement in 12, the clock tree
+at 18, detailed routing done at 56 minutes, the timing ECO's three passes
+in 1 hour 14 minutes, and GDS at 2 hours 16 minutes, beside a second
+clean build until 57 minutes in. `eco1` then took 49 minutes from its
+patch to its GDS, and `eco2` 1 hour 31 minutes (1 hour 19 of them in the
+ECO stage, which took the path of a new global route). The sign-off runs
+of the base and `eco1`, side by side with `eco2`'s ECO stage, took 58
+and 63 minutes with their own checks, and `eco2`'s 64 minutes.
+
 The own checks cover what the command does not measure. On the final base
 database of run 10 they gave `SCAN PASS` (16 chains, 966 to 1,022 flops),
 `XCHECK PASS` for both reset orders, `MACRO EDGES PASS` (one write and one
@@ -478,6 +500,17 @@ These were found by tests, by probes or by reasoning, and stay open:
   FF. The patch holds
   150 instances, the limit, so a further hold cell has to replace one of
   them.
+* The ECO stage and the flavour stage check neither the clock slew at
+  TT nor the slew limit at SS after the route; sign-off is the first to
+  judge them. Both revisions pass them as the stage routes them, at its
+  pinned 8 threads, with 10.9 ps of clock slew to spare in `eco1` (49.1
+  ps) and 4.0 ps in `eco2` (56.0 ps, run 29). A route of the same
+  patches at another thread count is another draw: a clean build of
+  8f26f97, whose ECO stage took `THREADS`, missed at `THREADS=4` the
+  clock slew limit in `eco1` at one descriptor-queue register's clock
+  pin and the slew limit at SS in `eco2` at 11 pins of its new
+  configuration gates. Run 29 did not take such a route to sign-off, so
+  it has no figure of its own for them.
 * The flavour stage judges on the flow's own extraction, which gave
   sign-off's worst slacks of `eco2` to 0.01 ps in run 28. It swaps the
   flavour of flops too; sign-off's frozen check takes a flop's flavour
