@@ -145,7 +145,7 @@ and B), 55f4cc9 (`eco1`, whose route takes the same path at 7e23934; its
 database is unchanged by the flavour stage of fbc3c89, which swapped
 nothing there) and fbc3c89 (`eco2`, whose route is run 27's at
 7e23934). Run 29's clean builds of the base, `eco1` and `eco2` at
-7ec08f4's flow gave every one of these figures again. The SLVT share of `eco1` and `eco2` is counted on
+`THREADS=8` (whose ECO route is that of 7ec08f4) gave every one of these figures again. The SLVT share of `eco1` and `eco2` is counted on
 their final netlists as the floorplan check counts the base's. Header interval and latency are the bench's on each
 configuration's own sources. `signoff/pending` holds one row, the `tool:`
 row for B's spare flops in `equiv` (38 of 84 undecided in runs 25, 26
