@@ -11,8 +11,8 @@ CONFIG := signoff/$(DESIGN).toml
 BUILD := build/$(DESIGN)
 # THREADS is ABC's and the patch solver's job count and OpenROAD's count
 # while it loads. Every OpenROAD stage that places, repairs or routes sets
-# its own count, since the router gives another layout at another count,
-# so the layout does not depend on THREADS.
+# its own count, since a router's result can depend on its count, so no
+# layout follows THREADS.
 THREADS ?= 4
 # Sign-off runs go side by side in the last step of make signoff, so each
 # keeps to four jobs whatever the flow's thread count.

@@ -2,27 +2,27 @@ Clean builds at two thread counts; the ECO route's thread count pinned
 =====================================================================
 
 A clean ``make signoff`` of commit 8f26f97 at the Makefile's default
-``THREADS=4`` gives ``eco1`` and ``eco2`` layouts other than the signed-off
-ones, which were built at ``THREADS=8``, and they fail sign-off: ``eco1``
-on the clock slew limit at TT (74.2 ps at
-``u_ingress/u_desc_queue/entries[2062]$_DFF_P_/CLK``, limit 60 ps, 1 of
-16,036 clock pins) and ``eco2`` on the slew limit at SS (11 pins, worst
-0.3223 ns at ``u_config/eco2_c93/B`` and ``eco2_c83/B``, limit 0.32 ns).
-Run 29 finds where the thread count reaches the layout, pins it, and
-builds the base, ``eco1`` and ``eco2`` again from empty folders.
+``THREADS=4``, on other machines of the same kind, gave ``eco1`` and
+``eco2`` layouts that fail sign-off: ``eco1`` on the clock slew limit at
+TT (74.2 ps at ``u_ingress/u_desc_queue/entries[2062]$_DFF_P_/CLK``,
+limit 60 ps, 1 of 16,036 clock pins) and ``eco2`` on the slew limit at
+SS (11 pins, worst 0.3223 ns at ``u_config/eco2_c93/B`` and
+``eco2_c83/B``, limit 0.32 ns). The signed-off databases were built at
+``THREADS=8``. Run 29 builds the base, ``eco1`` and ``eco2`` again from
+empty folders at both counts on a fresh machine (15 cores, 47 GB), each
+``make`` started with an environment of ``PATH``, ``HOME`` and ``TERM``
+alone. It did not reproduce the two misses, and their cause was not
+found.
 
-All folders of run 29 are fresh clones on a machine with an empty cache,
-15 cores and 47 GB.
-
-Where the thread count reaches the layout
-------------------------------------------
+Thread counts
+-------------
 
 Clones of 8f26f97 were built side by side from an empty ``build/``, one
 with ``make -j2 THREADS=8 eco1 eco2 build/hosho_ipp/6_final.gds`` and one
 with ``make -j2 THREADS=4 eco1 eco2``. Up to the base's detailed route
-(the last stage both had finished when the ``THREADS=4`` folder was
-stopped) every output came out byte for byte the same (SHA-256, first 12
-digits):
+(where the ``THREADS=4`` folder was stopped, to give the machine to the
+other runs) every output came out byte for byte the same (SHA-256, first
+12 digits):
 
 .. list-table::
    :header-rows: 1
@@ -51,35 +51,31 @@ Every OpenROAD stage of the base and B sets its own thread count
 the patch solver (``eco_diff.py --jobs``) keeps its results in order.
 The one stage that took ``THREADS`` was the ECO revisions' route:
 ``eco_apply.tcl`` ran ``set_thread_count $::env(ECO_THREADS)``, which
-``flow/eco.mk`` set from ``THREADS``. Its global and detailed routes of
-``eco1`` and ``eco2`` (each of which routes every signal net again after
-a DRT-1231 stop) therefore differ between the two counts.
+``flow/eco.mk`` set from ``THREADS``. 7ec08f4 pins that stage at 8, the
+count at which both revisions were laid out and signed off, so that no
+layout follows ``THREADS``.
 
-The mend (7ec08f4): the ECO stage pins its count at 8, the count at which
-both revisions were laid out and signed off, and ``flow/eco.mk`` no
-longer passes ``ECO_THREADS``. The Makefile says which steps ``THREADS``
-still reaches (ABC's and the patch solver's job counts), none of which
-changes a result.
+Two ``eco1`` builds at ``THREADS=4`` then took the ``THREADS=8``
+folder's base databases (``rsync`` of ``build/hosho_ipp`` with its
+stamps; ``make`` found nothing of the base to redo):
 
-The ``THREADS=4`` build of 8f26f97's ECO stage was not taken to its
-sign-off run in this run, so the two misses quoted above are not figures
-of run 29.
+* a clone of 7ec08f4 (``make -j2 THREADS=4 eco1``: synthesis at
+  ``NUM_CORES=4``, the patch at ``--jobs 4``, the ECO stage at its pinned
+  8 threads, the flavour stage, finish and GDS), and
+* the ``THREADS=4`` clone of 8f26f97 (``make THREADS=4 eco1``), whose
+  ECO stage ran at 4 threads (``Using 4 thread(s)`` in its log).
 
-The pinned stage at THREADS=4
------------------------------
-
-A clone of 7ec08f4 was given the ``THREADS=8`` folder's base databases
-(``rsync`` of ``build/hosho_ipp`` with its stamps, the final files left
-out; ``make`` found nothing of the base to redo) and ran ``make -j2
-THREADS=4 eco1``: patched sources, their synthesis at ``NUM_CORES=4``,
-the patch at ``--jobs 4``, the ECO stage (now at 8 threads), the flavour
-stage, finish and GDS. ``eco_patch.tcl``, ``5_2_route.odb``,
-``5_2_eco.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v`` came
-out byte for byte as in the ``THREADS=8`` folder of 8f26f97 (whose ECO
-stage routed at 8 through ``ECO_THREADS``). Both took the same path:
-DRT-1231 on ``u_config/g_rule[3].word[48]$_DFF_P_/D``, every signal net
-routed again on the kept guides (65,900 nets), 0 markers; 23 cells added,
-12 removed, none resized or moved.
+Both gave ``eco_patch.tcl`` and ``5_2_route.odb`` byte for byte as the
+``THREADS=8`` folder (5d578e66... for ``5_2_route.odb``), and the first
+also ``5_2_eco.odb``, ``6_final.odb``, ``6_final.def`` and ``6_final.v``.
+All took the same path: DRT-1231 on
+``u_config/g_rule[3].word[48]$_DFF_P_/D``, every signal net routed again
+on the kept guides (65,900 nets), 0 markers; 23 cells added, 12 removed,
+none resized or moved. ``signoff run signoff/hosho_ipp_eco1.toml --only
+clocks,electrical`` on the second gave ``clocks`` 16 of 16 and
+``electrical`` 13 of 13 passed. On this machine the ECO route's result
+did not change with its thread count, so the pin in 7ec08f4 changes no
+layout here and does not explain the two misses.
 
 The ``THREADS=8`` clean build
 -----------------------------
@@ -159,8 +155,10 @@ Not done in run 29
 
 * Stepping B was not built; its figures stay run 27's, and ``make
   signoff`` as one command did not run here (its parts did, as above).
-* The layouts of 8f26f97's ECO stage at ``THREADS=4`` were not taken to
-  sign-off, so the two misses at the head of this record are not
-  reproduced by a run of ours.
+* The two misses at the head of this record were not reproduced: every
+  build here gave the signed-off figures. ``make signoff`` as one
+  command (B's flow beside the base's, the base's sign-off run beside
+  the ECO stages) and an ordinary login environment were not tried, and
+  ``eco2`` was not built at ``THREADS=4``.
 * B's ``equiv`` ``tool:`` row was not tried again: the command is still
   version 1.6d, as in run 28.

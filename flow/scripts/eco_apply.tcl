@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] load.tcl]
 
 set ::clock_tree_built 1
 load_stage $::env(ECO_START)
-# The global and detailed routes depend on the thread count, so the stage
-# pins its own, as the base's routing stages do. The ECO revisions are
+# A route's result can depend on the thread count, so the stage pins its
+# own, as the base's routing stages do. The ECO revisions are
 # laid out at 8; the count that make passes (THREADS) is not used here.
 set_thread_count 8
 set block [ord::get_db_block]

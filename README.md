@@ -60,10 +60,10 @@ fbc3c89), and ran it in the same folder on run 27's routed `eco1` and
 Run 29 (`runs/29_clean_threads.rst`) built the base, `eco1` and `eco2`
 again from empty folders on a fresh machine. Every OpenROAD stage now
 sets its own thread count (the ECO stage's route since 7ec08f4, at the 8
-threads its revisions were signed off at), so `THREADS` changes no
-layout: synthesis and the base through detailed routing came out byte
-for byte the same at `THREADS=4` and 8, and `eco1` at `THREADS=4` on the
-pinned stage byte for byte as at 8. The sign-off runs of run 29 gave the
+threads its revisions were signed off at). Synthesis and the base
+through detailed routing came out byte for byte the same at `THREADS=4`
+and 8, and `eco1` at `THREADS=4` byte for byte as at 8, both with the
+pinned stage and with the earlier one that routed at 4 threads. The sign-off runs of run 29 gave the
 base and `eco1` every figure of run 27 again, and `eco2` every figure
 of run 28.
 
@@ -114,7 +114,8 @@ of run 28.
   (`signoff/pending`); tried again with signoff 1.6d in runs 27 and 28,
   it gave the same.
 * Open: B's `equiv` (`tool:` row), one `make signoff` to the end on
-  these sources, and a release of all four.
+  these sources (a clean `make signoff` of 8f26f97 elsewhere failed
+  `eco1`'s clock slew and `eco2`'s slew, not reproduced in run 29), and a release of all four.
   `make handoff` (base, `eco1`, `eco2`) and `make b-handoff` wrote the
   views of run 27 in its folder and passed their 16 mode SDC checks;
   `make eco2-handoff` wrote `eco2`'s views again in run 28 and passed
@@ -505,12 +506,14 @@ These were found by tests, by probes or by reasoning, and stay open:
   judge them. Both revisions pass them as the stage routes them, at its
   pinned 8 threads, with 10.9 ps of clock slew to spare in `eco1` (49.1
   ps) and 4.0 ps in `eco2` (56.0 ps, run 29). A route of the same
-  patches at another thread count is another draw: a clean build of
-  8f26f97, whose ECO stage took `THREADS`, missed at `THREADS=4` the
-  clock slew limit in `eco1` at one descriptor-queue register's clock
-  pin and the slew limit at SS in `eco2` at 11 pins of its new
-  configuration gates. Run 29 did not take such a route to sign-off, so
-  it has no figure of its own for them.
+  patches that comes out otherwise is another draw: a clean `make
+  signoff` of 8f26f97 at `THREADS=4` on other machines of this kind
+  missed the clock slew limit in `eco1` at one descriptor-queue
+  register's clock pin and the slew limit at SS in `eco2` at 11 pins of
+  its new configuration gates. Run 29 did not reproduce it (its builds
+  at `THREADS=4` and 8 gave the signed-off databases and figures), and
+  the cause of those layouts was not found; `make signoff` as one
+  command and an ordinary login environment were not tried here.
 * The flavour stage judges on the flow's own extraction, which gave
   sign-off's worst slacks of `eco2` to 0.01 ps in run 28. It swaps the
   flavour of flops too; sign-off's frozen check takes a flop's flavour
