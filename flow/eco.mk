@@ -132,16 +132,20 @@ $$(ECO_BUILD_$(1))/5_2_route.odb: $$(ECO_BUILD_$(1))/eco_patch.tcl $$(ECO_FROM_$
 	ECO_CHAINS=$$(ECO_FROM_$(1))/scan_chains_tree.tsv \
 	$$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_eco.log flow/scripts/eco_apply.tcl
 
-# FLAVOUR SWAPS
-# The routed database is extracted in a session of its own, and logic
-# cells and flops on paths left below the margins take another flavour
-# of their own type, which changes no wire.
+# FLAVOUR SWAPS AND CLOCK SLEW
+# The routed database is extracted in a session of its own, and drivers of
+# pins over the slew or capacitance limit, and logic cells and flops on
+# paths left below the margins, take another flavour of their own type,
+# which changes no wire. The clock slew of every register is then read at
+# TT, and a register over the limit stops the stage.
 $$(ECO_BUILD_$(1))/5_2_eco.odb: $$(ECO_BUILD_$(1))/5_2_route.odb flow/scripts/eco_extract.tcl flow/scripts/eco_vt.tcl \
-		$$(PNR_COMMON)
+		flow/scripts/eco_clock.tcl $$(PNR_COMMON) constraints/func.sdc
 	PNR_ECO_FROM=5_2_route $$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_extract.log \
 		flow/scripts/eco_extract.tcl
 	PNR_ECO_FROM=5_2_route PNR_ECO_TO=5_2_eco $$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_vt.log \
 		flow/scripts/eco_vt.tcl
+	ECO_CLOCK_ODB=5_2_eco ECO_CLOCK_SPEF=5_2_route ECO_CLOCK_SDC=constraints/func.sdc \
+		$$(call eco_run,$$(ECO_BUILD_$(1))) -log $$(ECO_BUILD_$(1))/5_2_clock.log flow/scripts/eco_clock.tcl
 
 # FINISH AND GDS
 # The base rules run on the revision's folder. Its ECO database is taken
@@ -180,3 +184,38 @@ $(foreach revision,eco1 eco2,$(eval $(call eco_revision,$(revision))))
 $(foreach revision,eco1 eco2 b,$(eval $(call patched_design,$(revision))))
 handoff: $(addsuffix -handoff,$(ECO_REVISIONS))
 endif
+
+# FAULTS FOR THE FLAVOUR STAGE'S SLEW CHECKS
+# Outside CI, since each starts from an ECO revision's databases. A leaf
+# driver of eco1's clock tree made BUFx2 must stop the clock check; eco2's
+# configuration-gate driver made INVxp67 puts pins over the slew limit at
+# SS, which the flavour stage must mend or stop on. Each fault's logs are
+# kept in its folder.
+ECO_FAULTS := build/eco_faults
+ECO_FAULT_CLOCK_PIN := u_ingress/u_desc_queue/entries\[981\]$$_DFF_P_:CLK
+ECO_FAULT_SLEW_PIN := u_config/eco2_c89:B
+
+.PHONY: eco-faults
+eco-faults: build/$(DESIGN)_eco1/5_2_eco.odb build/$(DESIGN)_eco2/5_2_eco.odb
+	rm -rf $(ECO_FAULTS)
+	mkdir -p $(ECO_FAULTS)/clock $(ECO_FAULTS)/slew
+	FAULT_IN=build/$(DESIGN)_eco1/5_2_eco.odb FAULT_OUT=$(ECO_FAULTS)/clock/5_2_eco.odb \
+		FAULT_PIN='$(ECO_FAULT_CLOCK_PIN)' FAULT_MASTER=BUFx2_ASAP7_75t_L \
+		$(call eco_run,$(ECO_FAULTS)/clock) -log $(ECO_FAULTS)/clock/weaken.log tests/eco_faults/weaken.tcl
+	cp build/$(DESIGN)_eco1/5_2_route.spef $(ECO_FAULTS)/clock/5_2_route.spef
+	if ECO_CLOCK_ODB=5_2_eco ECO_CLOCK_SPEF=5_2_route ECO_CLOCK_SDC=constraints/func.sdc \
+		$(call eco_run,$(ECO_FAULTS)/clock) -log $(ECO_FAULTS)/clock/check.log flow/scripts/eco_clock.tcl \
+		> $(ECO_FAULTS)/clock/check.out 2>&1; \
+		then echo "eco-faults: the clock check passed a weak leaf driver" >&2; exit 1; fi
+	grep 'Error: .*register clock pins over 60 ps at TT' $(ECO_FAULTS)/clock/check.out
+	FAULT_IN=build/$(DESIGN)_eco2/5_2_route.odb FAULT_OUT=$(ECO_FAULTS)/slew/5_2_route.odb \
+		FAULT_PIN='$(ECO_FAULT_SLEW_PIN)' FAULT_MASTER=INVxp67_ASAP7_75t_R \
+		$(call eco_run,$(ECO_FAULTS)/slew) -log $(ECO_FAULTS)/slew/weaken.log tests/eco_faults/weaken.tcl
+	cp build/$(DESIGN)_eco2/5_2_route.spef $(ECO_FAULTS)/slew/5_2_route.spef
+	PNR_ECO_FROM=5_2_route PNR_ECO_TO=5_2_eco $(call eco_run,$(ECO_FAULTS)/slew) -log $(ECO_FAULTS)/slew/vt.log \
+		flow/scripts/eco_vt.tcl > $(ECO_FAULTS)/slew/vt.out 2>&1 || true
+	grep -E 'eco vt: [1-9][0-9]* slew and capacitance violations before the swaps' $(ECO_FAULTS)/slew/vt.out
+	if ! grep 'Error: .*still over the slew or capacitance limit' $(ECO_FAULTS)/slew/vt.out; then \
+		grep -E 'pins over a limit\)$$' $(ECO_FAULTS)/slew/vt.out && \
+		grep -x 'eco vt: 0 slew and capacitance violations' $(ECO_FAULTS)/slew/vt.out; fi
+	@echo "eco-faults: every fault was caught"

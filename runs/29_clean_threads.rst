@@ -1,9 +1,8 @@
 Clean builds at two thread counts; the ECO route's thread count pinned
 =====================================================================
 
-A clean ``make signoff`` of commit 8f26f97 at the Makefile's default
-``THREADS=4``, on other machines of the same kind, gave ``eco1`` and
-``eco2`` layouts that fail sign-off: ``eco1`` on the clock slew limit at
+A clean ``make signoff`` of commit 8f26f97 on two other machines gave
+``eco1`` and ``eco2`` layouts that fail sign-off: ``eco1`` on the clock slew limit at
 TT (74.2 ps at ``u_ingress/u_desc_queue/entries[2062]$_DFF_P_/CLK``,
 limit 60 ps, 1 of 16,036 clock pins) and ``eco2`` on the slew limit at
 SS (11 pins, worst 0.3223 ns at ``u_config/eco2_c93/B`` and

@@ -53,7 +53,10 @@ and B laid out on the grown cores; the base and ``eco1`` signed off,
 ``eco2`` signed off on run 27's layout with 17 cells swapped),
 `29 <29_clean_threads.rst>`_ (clean builds at ``THREADS=4`` and 8; the
 ECO route's thread count pinned; the base, ``eco1`` and ``eco2`` built
-and signed off again from empty folders).
+and signed off again from empty folders),
+`30 <30_eco_slew_checks.rst>`_ (the last steps of ``make signoff`` on
+8f26f97; slew mends and a clock slew check at TT in the ECO revisions'
+flavour stage, which leave the signed-off databases as they are).
 Sign-off figures of the last recorded run of each configuration are in
 ``signoff.csv``: the base, ``eco1`` and B from run 27, ``eco2`` from
 run 28 (run 29 gave the base, ``eco1`` and ``eco2`` the same figures
@@ -329,6 +332,15 @@ without recording them).
      - base +6.9, eco1 +2.4, eco2 +5.9
      - 0
      - base +4.0, eco1 +4.0, eco2 +2.0 at FF
+     - 0
+     - 0
+     - as runs 27 and 28
+   * - `30 <30_eco_slew_checks.rst>`_
+     - 8f26f97 (tail of ``make signoff``), db8a312 with the new flavour stage
+     - eco1 patch and route as run 29; new flavour stage on run 29's eco1 and eco2: databases byte for byte the same
+     - as run 29
+     - 0
+     - as run 29
      - 0
      - 0
      - as runs 27 and 28

@@ -15,6 +15,10 @@ source [file join [file dirname [info script]] load.tcl]
 # margin, and no more pins are over their slew or capacitance limits.
 # Clock gates, latches, the cells of the clock tree and macros are never
 # swapped; a flop's clock pin keeps its place and net.
+# Before the timing swaps, the driver of a pin over its slew or
+# capacitance limit at SS or FF takes the next faster flavour until the pin
+# is within it, since the route can leave a fan-out net over the limit; a
+# pin that no flavour brings within its limit stops the stage.
 set ::clock_tree_built 1
 set eco_from $::env(PNR_ECO_FROM)
 set eco_to $::env(PNR_ECO_TO)
@@ -116,7 +120,75 @@ proc electrical {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
+# Pins over their slew or capacitance limit at either corner, each with
+# its excess over the limit. The flow's extraction gave sign-off's worst
+# slew of eco2 at SS to 0.1 fs (run 30). eco_swap.tcl parses the same
+# report in its own copy, since it is an input of the base's timing ECO
+# stage, which any edit to it redoes.
+proc electrical_excess {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set excess [dict create]
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit|-+)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)\s+\(VIOLATED\)$} $line -> pin slack]} {
+      error "eco vt: unparsed line \"$line\""
+    }
+    dict incr excess $pin 0
+    dict set excess $pin [expr {[dict get $excess $pin] - $slack}]
+  }
+  return $excess
+}
+
+proc total_excess {excess} {
+  set total 0.0
+  foreach value [dict values $excess] {
+    set total [expr {$total + $value}]
+  }
+  return $total
+}
+
 set swaps {}
+# One round: the driver of each violating pin takes the next faster
+# flavour while that lowers the total excess over the limits without
+# putting more pins over one.
+proc mend_electrical {} {
+  global swaps
+  set changed 0
+  set done {}
+  foreach name [dict keys [electrical_excess]] {
+    set pin [get_pins $name]
+    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+      error "eco vt: $name has [llength $drivers] cell drivers"
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $drivers 0]]]
+    if {[lsearch -exact $done $inst] >= 0 || ![swappable $inst]} {
+      continue
+    }
+    lappend done $inst
+    while {[set new [neighbour_master $inst faster]] ne "NULL"} {
+      set before [electrical_excess]
+      set old [$inst getMaster]
+      $inst swapMaster $new
+      set after [electrical_excess]
+      if {[dict size $after] > [dict size $before] || [total_excess $after] >= [total_excess $before]} {
+        $inst swapMaster $old
+        break
+      }
+      lappend swaps [list [$inst getName] [$old getName] [$new getName]]
+      puts [format "eco vt: %s %s -> %s for %s (%d -> %d pins over a limit)" [$inst getName] [$old getName] \
+        [$new getName] $name [dict size $before] [dict size $after]]
+      incr changed
+    }
+  }
+  return $changed
+}
+
 proc try_swap {inst pin direction endpoint side target} {
   global swaps
   set other [expr {$side eq "min" ? "max" : "min"}]
@@ -203,6 +275,16 @@ report_worst_slack -min
 set worst [dict create max [worst max] min [worst min]]
 set electrical [electrical]
 puts "eco vt: $electrical slew and capacitance violations before the swaps"
+if {$electrical > 0} {
+  dict for {name excess} [electrical_excess] {
+    puts [format "eco vt:   over a limit at %s by %.4g" $name $excess]
+  }
+  for {set round 1} {$round <= 2 && [electrical] > 0} {incr round} {
+    puts "eco vt: round $round, [mend_electrical] flavour swaps for slew or capacitance"
+  }
+  set electrical [electrical]
+  set worst [dict create max [worst max] min [worst min]]
+}
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set hold_swaps [mend min $hold_target slower]
   set setup_swaps [mend max $setup_target faster]
@@ -219,6 +301,10 @@ report_tns -max
 report_tns -min
 puts "eco vt: [electrical] slew and capacitance violations"
 puts "eco vt: [llength $swaps] cells swapped"
+set left [dict keys [electrical_excess]]
+if {[llength $left] > 0} {
+  error "eco vt: still over the slew or capacitance limit at [join $left {, }]"
+}
 foreach side {max min} target [list $setup_target $hold_target] {
   set left [failing_ends $side 0]
   puts "eco vt: [llength $left] endpoints below 0 ps ($side)"

@@ -67,6 +67,17 @@ pinned stage and with the earlier one that routed at 4 threads. The sign-off run
 base and `eco1` every figure of run 27 again, and `eco2` every figure
 of run 28.
 
+Run 30 (`runs/30_eco_slew_checks.rst`) ran the last steps of `make
+signoff` (the base's sign-off run beside `make eco`, default `THREADS`,
+ordinary environment) on a clone of 8f26f97 with run 29's base: `eco1`'s
+patch and routed database came out byte for byte as in run 29. Its `eco2`
+route at 4 threads also equalled run 29's at 8. The ECO revisions'
+flavour stage now mends pins over the slew or capacitance limit by a
+faster flavour of their driver, stops where one is still over, and stops
+on any register over the clock slew limit at TT. On run 29's routed `eco1` and `eco2`
+it changes nothing (both `5_2_eco.odb` byte for byte), so the sign-offs
+below stand for what the current flow makes.
+
 * The base is **signed off**: `SIGNOFF PASS hosho_ipp: 29 passed; not
   applicable: lock, frozen, antenna, levels, faults` with `--release`
   (the first run, with `--record`, failed only on the two rows of
@@ -114,8 +125,15 @@ of run 28.
   (`signoff/pending`); tried again with signoff 1.6d in runs 27 and 28,
   it gave the same.
 * Open: B's `equiv` (`tool:` row), one `make signoff` to the end on
-  these sources (a clean `make signoff` of 8f26f97 elsewhere failed
-  `eco1`'s clock slew and `eco2`'s slew, not reproduced in run 29), and a release of all four.
+  these sources, and a release of all four. A clean `make signoff` of
+  8f26f97 on two other machines failed `eco1`'s clock slew at TT (74.203
+  ps against 60 at `u_ingress/u_desc_queue/entries[2062]$_DFF_P_/CLK`, 1
+  of 16,036 pins) and `eco2`'s slew at SS (11 pins, worst 0.3223 ns
+  against 0.32 at `u_config/eco2_c93/B`); these stand as misses of those
+  builds. Runs 29 and 30 did not reproduce them and their cause is not
+  known. A layout like the reported `eco1` now stops the ECO stage at
+  its clock check; whether the slew mend brings one like the reported
+  `eco2` within the limit is not shown (see the known weaknesses).
   `make handoff` (base, `eco1`, `eco2`) and `make b-handoff` wrote the
   views of run 27 in its folder and passed their 16 mode SDC checks;
   `make eco2-handoff` wrote `eco2`'s views again in run 28 and passed
@@ -146,7 +164,9 @@ and B), 55f4cc9 (`eco1`, whose route takes the same path at 7e23934; its
 database is unchanged by the flavour stage of fbc3c89, which swapped
 nothing there) and fbc3c89 (`eco2`, whose route is run 27's at
 7e23934). Run 29's clean builds of the base, `eco1` and `eco2` at
-`THREADS=8` (whose ECO route is that of 7ec08f4) gave every one of these figures again. The SLVT share of `eco1` and `eco2` is counted on
+`THREADS=8` (whose ECO route is that of 7ec08f4) gave every one of these figures again, and the
+flavour stage of the current flow gives run 29's `eco1` and `eco2`
+databases byte for byte (run 30). The SLVT share of `eco1` and `eco2` is counted on
 their final netlists as the floorplan check counts the base's. Header interval and latency are the bench's on each
 configuration's own sources. `signoff/pending` holds one row, the `tool:`
 row for B's spare flops in `equiv` (38 of 84 undecided in runs 25, 26
@@ -261,7 +281,8 @@ targets:
 | `make tree cts` | clock tree, scan order on the tree, post-tree repair |
 | `make grt route eco-timing` | global route with repair, detailed route, timing ECO |
 | `make finish gds` | fill, final database, SPEF, reports, GDS |
-| `make eco1`, `make eco2` | an ECO revision: patched sources, their synthesis, the netlist patch on the routed database and its route (`5_2_route.odb`), flavour swaps on paths below 2 ps (`5_2_eco.odb`), fill and GDS |
+| `make eco1`, `make eco2` | an ECO revision: patched sources, their synthesis, the netlist patch on the routed database and its route (`5_2_route.odb`), flavour swaps for pins over the slew or capacitance limit and on paths below 2 ps (`5_2_eco.odb`), a stop on any register over the clock slew limit at TT, fill and GDS |
+| `make eco-faults` | the flavour stage's slew checks on faults planted in copies of the ECO revisions' databases |
 | `make eco1-signoff`, `make eco2-signoff` | four-state check and macro edge count on the revision's patched sources, scan shift simulation, frozen check and sign-off of a revision |
 | `make eco2-picture` | the revision's final database with its new cells highlighted |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, netlist, SPEF, mode SDCs and chain table of every revision. Each mode SDC is written by OpenSTA from the revision's final database with literal values, sources no other file, and is read back alone with the delivered netlist as a check |
@@ -501,19 +522,26 @@ These were found by tests, by probes or by reasoning, and stay open:
   FF. The patch holds
   150 instances, the limit, so a further hold cell has to replace one of
   them.
-* The ECO stage and the flavour stage check neither the clock slew at
-  TT nor the slew limit at SS after the route; sign-off is the first to
-  judge them. Both revisions pass them as the stage routes them, at its
-  pinned 8 threads, with 10.9 ps of clock slew to spare in `eco1` (49.1
-  ps) and 4.0 ps in `eco2` (56.0 ps, run 29). A route of the same
-  patches that comes out otherwise is another draw: a clean `make
-  signoff` of 8f26f97 at `THREADS=4` on other machines of this kind
-  missed the clock slew limit in `eco1` at one descriptor-queue
-  register's clock pin and the slew limit at SS in `eco2` at 11 pins of
-  its new configuration gates. Run 29 did not reproduce it (its builds
-  at `THREADS=4` and 8 gave the signed-off databases and figures), and
-  the cause of those layouts was not found; `make signoff` as one
-  command and an ordinary login environment were not tried here.
+* Both ECO revisions route every net again, clock leaves too, so their
+  clock slew and fan-out slews are a new draw of the router. As the
+  stage routes them here they pass with 10.9 ps of clock slew to spare
+  in `eco1` (49.1 ps at TT) and 4.0 ps in `eco2` (56.0 ps), and 14.1 ps
+  of slew at SS in `eco2` (305.9 ps, runs 29 and 30). A clean `make
+  signoff` of 8f26f97 on two other machines gave layouts that missed
+  both limits (74.203 ps at one descriptor-queue register's clock pin in
+  `eco1`; 0.3223 ns at 11 pins of `eco2`'s new configuration gates).
+  Neither run 29 (clean builds at `THREADS=4` and 8) nor run 30 (the
+  last steps of `make signoff` in the ordinary environment) reproduced
+  those layouts, B's flow beside the base's was not tried, and their
+  cause is not known. The flavour stage now mends a pin over the slew
+  limit by a faster flavour of its driver and stops where one is still
+  over, and stops on a register over the clock slew limit at TT: a
+  revision's clock tree is frozen, and routing one leaf again alone
+  stopped the router with DRT-1231 on an untouched pin (run 30), so
+  nothing mends a slow leaf. A layout like the reported `eco1` therefore
+  stops the stage. The slew mend was run only on a planted fault (`make
+  eco-faults`), so it is not shown that it brings a layout like the
+  reported `eco2` within the limit.
 * The flavour stage judges on the flow's own extraction, which gave
   sign-off's worst slacks of `eco2` to 0.01 ps in run 28. It swaps the
   flavour of flops too; sign-off's frozen check takes a flop's flavour
