@@ -39,11 +39,16 @@ base's sign-off run (``-j 4``) in the background beside ``make eco``.
 * The final databases of both revisions (``eco1`` 9dc76561..., ``eco2``
   0e38bf92...) are byte for byte those that run 29 signed off.
 
-Not run: B's flow beside the base's (B was not built). The tail's own
-``make -j2 eco-signoff`` was still running when this record was written
-and its result is not part of it; the databases it signs are those of
-run 29. The two misses were not reproduced, and their cause was not
-found.
+* The tail's ``make -j2 eco-signoff`` (both revisions side by side, own
+  checks included) ended with no failure: ``XCHECK PASS``, ``MACRO EDGES
+  PASS``, ``SCAN PASS`` and ``check_frozen: 0 failed`` for each;
+  ``SIGNOFF PASS hosho_ipp_eco1: 30 passed`` and ``SIGNOFF PASS
+  hosho_ipp_eco2: 30 passed`` (not applicable: lock, antenna, levels,
+  faults), ``clocks`` 16 of 16 and ``electrical`` 13 of 13 in each;
+  ``eco2`` setup +5.9 ps, hold +2.0 ps, 57.954 mW, as in runs 28 and 29.
+
+Not run: B's flow beside the base's (B was not built). The two misses
+were not reproduced, and their cause was not found.
 
 The flow's figures against sign-off's
 -------------------------------------
@@ -107,7 +112,7 @@ the ECO stage's own route of the changed nets does, so it was dropped.
 On run 29's databases
 ---------------------
 
-The final stage ran on run 29's routed ``eco1`` and ``eco2`` databases
+The final stage (flow of c80194a) ran on run 29's routed ``eco1`` and ``eco2`` databases
 (``make -o .../5_2_route.odb .../5_2_eco.odb`` in a copy of the
 working tree, once per revision):
 

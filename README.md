@@ -70,11 +70,12 @@ of run 28.
 Run 30 (`runs/30_eco_slew_checks.rst`) ran the last steps of `make
 signoff` (the base's sign-off run beside `make eco`, default `THREADS`,
 ordinary environment) on a clone of 8f26f97 with run 29's base: `eco1`'s
-patch and routed database came out byte for byte as in run 29. Its `eco2`
-route at 4 threads also equalled run 29's at 8. The ECO revisions'
+patch and routed database came out byte for byte as in run 29, its `eco2`
+route at 4 threads equalled run 29's at 8, and the tail's `make -j2
+eco-signoff` gave `SIGNOFF PASS` for both revisions. The ECO revisions'
 flavour stage now mends pins over the slew or capacitance limit by a
 faster flavour of their driver, stops where one is still over, and stops
-on any register over the clock slew limit at TT. On run 29's routed `eco1` and `eco2`
+on any register over the clock slew limit at TT (c80194a). On run 29's routed `eco1` and `eco2`
 it changes nothing (both `5_2_eco.odb` byte for byte), so the sign-offs
 below stand for what the current flow makes.
 
